@@ -1,0 +1,138 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading it against the
+requirements and working concrete cases through it. A second reading of the
+plan later added the cases R1 to R5. Each row gives the failing case, its
+severity, the fix or the reason for none, and the test or run that covers it.
+Bench runs are named by their plusargs (``test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The first-ever ADD of an index, sampled at the flip edge with the old
+       stamp, writes the live copy but leaves its valid tag clear, so the
+       scan streams zero and a later ADD loses the first one.
+     - high
+     - Every write sets the valid tag of the copy that it writes.
+     - ``test=flip_edges``, Murphi pipe model
+   * - D2
+     - A one-cycle core event between two ``clk_cfg`` edges is never seen,
+       and a command level held for one ``clk_cfg`` cycle acts on two
+       ``clk_core`` edges.
+     - high
+     - Request and acknowledge handshake with edge detection. Outcomes and
+       core events are levels held until the ``clk_cfg`` side takes or
+       clears them.
+     - ``test=commands``, Murphi command model
+   * - D3
+     - With the core in reset, a ``CTRL`` write never gets its response, or
+       runs stale after the reset. The pass-through dropped completions
+       while the stage was in reset.
+     - high
+     - SLVERR from the ``clk_cfg`` side during the core reset and its first
+       cycle after. A core reset clears a pending command. The pass-through
+       has no reset.
+     - ``test=reset_core``, ``test=reset_cfg``, ``test=reset_both``,
+       Murphi command model
+   * - D4
+     - A first-of-epoch lookup in the cycle before the flip sets the
+       current-epoch tag at the flip edge. If the set wins, the closed
+       epoch's snapshot misses that update.
+     - medium
+     - The clear wins. The live-select toggle and the valid set still
+       apply.
+     - ``test=flip_edges``, Murphi pipe model
+   * - D5
+     - A stalled stream keeps a scan busy, so every ``FLIP`` and ``SCAN`` is
+       refused until a core reset.
+     - medium
+     - ``ABORT`` stops the scan and clears scan busy at once. The packet
+       closes with one all-zero beat, and ``ERRORS`` records the abort.
+     - ``test=abort``
+   * - D6
+     - A lightly loaded pipe issues reads while three are in flight and
+       overflows its buffer, so the pipes' indices pair wrongly.
+     - high
+     - Scan reads only while buffered entries plus reads in flight are
+       below the depth.
+     - ``test=scan_fifo``
+   * - D7
+     - Throughput counted from the first request to the last response
+       gives 3.7478, under the 3.75 goal.
+     - medium
+     - ``updates_per_cycle`` counts whole 16-cycle periods in steady state.
+     - ``test=workload``, bench goal in sign-off
+   * - D8
+     - The latency was stated in two frames, so a bench and an RTL written
+       from different sentences disagree by a cycle.
+     - medium
+     - One frame: request in cycle 0, response in cycle 6.
+     - every bench run, latency-match script
+   * - D9
+     - Four 38 um pipe columns and two flop columns make 164 um against a
+       154 um core.
+     - medium
+     - 35.5 um pipe columns, the flop columns take the outer macros' halos.
+     - floorplan check in CI
+   * - D10
+     - Over the macros only M6 is free for the 577-bit pass-through.
+     - medium
+     - Most pass-through pins at the heights of the north and south bands.
+     - global route overflow and congestion of the first placement
+   * - D11
+     - The cell ceiling of 100,000 lets synthesis reach 150,000 cells
+       against about 50,000 planned.
+     - medium
+     - None. The ceiling is twice the estimate because synthesis settings
+       move the count by half. The instance count is tracked in the README.
+     - trial synthesis and placement records
+   * - D12
+     - ``INDICES`` above 128 needs three banks per copy and a taller macro
+       band than the floorplan has.
+     - medium
+     - ``INDICES`` is chosen at trial synthesis from 96, 128, 160 and 192,
+       and above 128 the outline is derived again before RTL freeze.
+     - trial synthesis record
+   * - R1
+     - ``ABORT`` while the first beat of the last index waits gives a
+       full-length packet with false zeros, or one beat later a spurious
+       one-beat packet.
+     - medium
+     - Once the last index is in the holding register, the packet finishes
+       with its real beats and no closing beat.
+     - ``test=abort``
+   * - R2
+     - A ``CTRL`` write with one allowed and one refused command had no
+       defined result, and a retry could flip twice and lose a snapshot.
+     - medium
+     - Each ``CTRL`` write is all or nothing, judged on the state before it.
+     - ``test=commands``, Murphi command model
+   * - R3
+     - Scan reads in flight at ``ABORT`` land in the emptied buffer and
+       shift every later snapshot by one index on that pipe.
+     - high
+     - ``ABORT`` cancels the reads in flight.
+     - ``test=abort``
+   * - R4
+     - The crossings between the clocks were timed with both clock pins
+       arriving together, so a 30 ps late ``clk_cfg`` at top level breaks
+       hold unseen.
+     - medium
+     - An integration limit of 25 ps between the two clock pins, and the
+       crossings timed with ``clk_cfg`` 25 ps early and late.
+     - constraints, integration notes
+   * - R5
+     - A core reset during a snapshot leaves a running receiver with an open
+       packet that absorbs the next one.
+     - medium
+     - Integration rule: the snapshot receiver shares ``rst_core_n`` and
+       drops its open packet.
+     - interface specification, ``test=reset_core``

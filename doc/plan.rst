@@ -1,0 +1,371 @@
+Stateful counter stage: specification
+=====================================
+
+The stage ``sra_stage`` is one of eight identical stateful stages in the
+packet pipeline of a telemetry SmartNIC. It keeps 64-bit counters for four
+update pipes, 128 indices per pipe, with two copies of every counter so that
+one copy can be frozen as a snapshot while the other keeps counting. It is a
+flat block on ASAP7, closed at 1.06 GHz (943 ps) at SS, 0.63 V and 100 C with
+on-chip variation. Its memories are 16 two-port ``fakeregfile_64x64`` macros.
+The memory release that withdrew the 128x64 two-port macro forced the
+rebanking described below, at the same depth, width and latency as before.
+
+The behaviour at the ports and registers is specified in the interface
+document (Stateful counter stage: interface). This document describes how the
+stage is built, and derives its sizes and margins.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 64
+
+   * - Module
+     - Clock
+     - Contents
+   * - ``sra_stage``
+     - both
+     - Top level, four pipes, scan engine, configuration, pass-through
+   * - ``sra_pipe``
+     - ``clk_core``
+     - Stages R1 to R6, tag array, lookup, forwarding, functions, bank
+       read and write, scan read slot
+   * - ``sra_bank``
+     - ``clk_core``
+     - Wrapper of one ``fakeregfile_64x64``, the only macro in the RTL
+   * - ``sra_scan``
+     - ``clk_core``
+     - Scan index counters, per-pipe snapshot buffers, packer, stream
+   * - ``sra_core_control``
+     - ``clk_core``
+     - Command receiver, epoch register, flip drain, sticky errors
+   * - ``sra_config``
+     - ``clk_cfg``
+     - AXI4-Lite slave, register map, ``OP_SELECT``, command sender
+   * - ``sra_passthrough``
+     - ``clk_core``
+     - Two register stages of the host-DMA completion bus
+   * - ``sra_clock_gate``
+     - either
+     - Clock-gate wrapper, mapped to ``ICGx1`` at synthesis
+
+Update pipeline
+---------------
+
+Each pipe has the stages below. Cycle 0 is the cycle in which the request is
+on the port, and the response is on the port in cycle 6, exactly as in the
+pre-release block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 74
+
+   * - Edge
+     - Register
+     - Work before the edge
+   * - 1
+     - R1 request
+     - Port inputs, entry epoch stamp, range check
+   * - 2
+     - R2 lookup
+     - Tag select by index (128 to 1), copy decision, tag update, op
+       translation, bank read enable and address
+   * - 3
+     - macro read
+     - R2 drives the macro read pins from registers placed beside the banks
+   * - 4
+     - R3 read data
+     - Macro output (218 ps), bank select, copy select, zero for an invalid
+       copy
+   * - 5
+     - R4 result
+     - Forwarding, then the function
+   * - 6
+     - macro write, R5
+     - R4 drives the macro write pins. R5 and its copy beside the north pins
+       hold the response.
+
+The read of a request misses the writes of the three requests ahead of it,
+because the third writes at the same edge as the read. The forwarding
+therefore compares the R3 index and copy against R4, R5 and R6 (a copy of R5
+one cycle later) and takes the newest match. The compare, the select and the
+function fit in one cycle, and the loop from R4 through the function back to
+R4 is the critical recurrence. The design never depends on the value that a
+macro returns when one address is read and written at the same edge.
+
+An out-of-range index (at or above ``INDICES``) reads and writes nothing and
+never matches in the forwarding.
+
+Epoch tags
+----------
+
+Every index has four tag flops: a live-copy select, a current-epoch tag that
+says that the live copy was written in the current epoch, and a valid tag for
+each copy. A copy whose valid tag is clear reads as zero, so the macros need
+no initialization. No tag holds an epoch number, so an index left untouched
+for any number of epochs can never alias. The global epoch is one bit of
+parity, since a flip is refused while the previous one drains.
+
+Every request carries its entry epoch, stamped at R1, and every copy decision
+uses that stamp, never the epoch register of a later cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14 28
+
+   * - Update
+     - Current-epoch tag
+     - Reads
+     - Writes
+     - Tags after
+   * - stamp is the current epoch
+     - set
+     - live copy
+     - live copy
+     - unchanged
+   * - stamp is the current epoch
+     - clear
+     - live copy
+     - other copy
+     - live select toggles, current-epoch and valid tags set
+   * - stamp is the previous epoch (in flight across the flip)
+     - clear
+     - live copy
+     - live copy
+     - valid tag of the live copy set
+
+Every write sets the valid tag of the copy that it writes. The flip clears
+every current-epoch tag at the edge at which the epoch toggles. Where that
+clear and a lookup's set meet on one tag at one edge, the clear wins, while
+the lookup's live-select toggle and valid set still apply. The frozen copy of
+an index is the other copy when its current-epoch tag is set, and the live
+copy otherwise.
+
+The last request of the closing epoch writes its copy five cycles after the
+flip edge, so the scan engine makes no read before the sixth. After that
+drain no write can reach a frozen copy.
+
+Banks
+-----
+
+Bank *k* of copy *c* of pipe *p* holds indices 64\ *k* to 64\ *k* + 63 at
+address ``index[5:0]``. At 128 indices each copy takes two banks, so a pipe
+has four and the stage sixteen. The write masks are tied to all ones. The
+pre-release block had one 128x64 macro per copy, and the bank select added by
+the rebanking sits in the macro read cycle, under the fixed six-cycle
+latency.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Rebank plan
+   * - Macro
+     - ``fakeregfile_64x64``, 8.36 by 28 um, pins on its west edge on M4
+   * - Per copy
+     - bank 0 (indices 0 to 63) and bank 1 (indices 64 to 127)
+   * - Read
+     - both banks of the copy addressed, ``index[6]`` selects the output
+       between edges 3 and 4
+   * - Write
+     - only the bank and copy chosen by R4 are enabled at edge 6
+   * - Withdrawn shape
+     - ``fakeregfile_128x64`` is removed from the kit view that the flow
+       builds, so no step can find it
+
+Scan engine and snapshot stream
+-------------------------------
+
+A ``SCAN`` command starts one index counter per pipe. In a cycle in which R1
+of a pipe holds no request, that pipe's lookup stage serves the scan engine
+instead. The read takes the frozen copy, bypasses the forwarding and the
+function, and goes to a four-entry buffer for the pipe. A pipe issues a scan
+read only while its buffered entries plus its reads in flight (at most three)
+are below four, so a buffer can never overflow. When all four buffers hold
+index *i*, the packer takes the four values into a 256-bit holding register
+and sends its two beats.
+
+The scan time follows from the idle slots. With one idle slot in 16, each
+pipe reads its 128 indices in at most 128 x 16 = 2,048 cycles. The drain
+(six cycles), the handshake to the core (one), the read latency (three) and
+the two beats of the last index add about 12, so a scan ends within about
+2,060 cycles, against the requirement of 2,100.
+
+An ``ABORT`` stops the index counters, cancels the reads in flight, empties
+the buffers and clears scan busy in the same cycle. The holding register is
+kept only when it holds the last index, so that the packet can finish with
+its real beats.
+
+Configuration and commands
+--------------------------
+
+The AXI4-Lite slave and the registers ``OP_SELECT`` and ``CTRL`` are on
+``clk_cfg``. ``STATUS``, ``EPOCH`` and ``ERRORS`` are held on ``clk_core``
+and read directly, since the clocks are synchronous.
+
+A ``CTRL`` write or an ``ERRORS`` clear crosses to ``clk_core`` by a request
+and acknowledge handshake. The ``clk_cfg`` side raises a request level with
+the command. The ``clk_core`` side detects its rising edge, judges and
+performs the command at that edge, and raises an acknowledge level that
+carries the outcome. The ``clk_cfg`` side takes the outcome at its next edge,
+raises ``cfg_bvalid`` and drops the request, and the core drops the
+acknowledge when it sees the request fall. Each write therefore acts exactly
+once, whichever ``clk_core`` edge a ``clk_cfg`` edge falls on, and no event
+can fall between two ``clk_cfg`` edges. While the core is in reset, and in
+its first cycle after, the ``clk_cfg`` side answers with SLVERR itself from a
+registered copy of ``rst_core_n``, and keeps the request low, so the core
+never sees a stale request when it leaves reset.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Domain
+   * - ``clk_core``
+     - 943 ps
+     - 10 ns
+     - pipes, scan engine, stream, pass-through, macros
+   * - ``clk_cfg``
+     - 1,886 ps, ``clk_core`` divided by two outside the block
+     - 10 ns
+     - AXI4-Lite slave and registers
+
+The constraints make ``clk_cfg`` a generated clock of ``clk_core``, and every
+path between the two is timed as synchronous. The block has no synchronizer.
+The integration limit on the arrival difference between the two clock pins
+is 25 ps, and the crossings are timed with ``clk_cfg`` that much early and
+late. Both resets are synchronous, because the kit's scan flops have no
+asynchronous reset.
+
+All flops are scan flops on 16 chains whose lengths differ by at most one.
+Clock gates are ``ICGx1`` cells behind ``sra_clock_gate``, and ``scan_en``
+drives every gate's test enable so that every flop shifts. A chain that
+passes from ``clk_cfg`` flops to ``clk_core`` flops does so through a lockup
+latch.
+
+The clock trees must place the port registers within 47 ps (5% of the
+period) of their clock's mean arrival at every corner. The port registers
+are R1 and the response copy of R5, both pass-through stages, the stream
+registers and the AXI4-Lite registers. The macros' clock pins hang on the
+register tree.
+
+Floorplan
+---------
+
+The core is a rectangle of 1.3 to 1 at 50% starting utilization, divided into
+three horizontal bands, two flop columns at the west and east edges, and four
+pipe columns in pipe order from west to east under their north pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 62
+
+   * - Region
+     - Size
+     - Contents
+   * - North band
+     - 39 um high
+     - Each pipe's R1, R5 and tag array with its lookup, under its pins
+   * - Macro band
+     - 60 um high
+     - Each pipe's banks in a 2 by 2 block, with the datapath channel
+   * - South band
+     - 20 um high
+     - Snapshot buffers, packer, stream registers, AXI4-Lite registers and
+       the command transfer
+   * - West and east columns
+     - 6 um wide
+     - Pass-through stages 1 and 2, and the outer macros' halos
+   * - Pipe columns
+     - 35.5 um wide
+     - One pipe each
+
+In each pipe column, copy A stands on the west side mirrored (``MY``, pins
+facing east) and copy B on the east side unmirrored (``R0``, pins facing
+west), with bank 0 above bank 1. The channel between them, 35.5 - 2 x 8.36 =
+18.8 um wide, holds R2, R3, the forwarding, the function, R4, R5 and R6, and
+room for the hold buffers that every macro input needs (about 50 ps each).
+Neighboring pipes' banks stand back to back. Macros are placed ``R0`` or
+``MY`` only, because their pins are on one vertical M4 edge.
+
+The macros block M1 to M4 over their area, so over the macro band the
+pass-through can use only M6 between the power straps. Most of its pins
+therefore stand at the heights of the north and south bands, where it runs on
+M4 and M6, and only the rest crosses the macro band on M6.
+
+Signals use M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps (M5
+over the macros to reach their M4 supply pins), and M8 and M9 straps for
+power only, with the block's supply pins on M9.
+
+Sizes and margins
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - Item
+     - Estimate
+   * - Flops
+     - about 8,000 (tags 2,048, pipes 1,800, pass-through 1,154, snapshot
+       buffers and stream 1,300, configuration 300)
+   * - Standard-cell area
+     - about 5,500 um2
+   * - Macro area
+     - 16 x 8.36 x 28 um = 3,745 um2
+   * - Core at 50% utilization
+     - (5,500 + 3,745) / 0.5 = about 18,500 um2
+   * - Core outline at 1.3 to 1
+     - about 154 by 119 um
+   * - Pipe columns
+     - 4 x 35.5 + 2 x 6 = 154 um
+   * - Bands
+     - 39 + 60 + 20 = 119 um
+
+These figures are estimates from the plan. The synthesized and placed
+figures are recorded with their runs in ``runs/``, and the outline is fixed
+at RTL freeze from the frozen netlist.
+
+The port budgets leave the following time inside the block, after the 30 ps
+setup uncertainty:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 54
+
+   * - Interface
+     - Budget outside
+     - Time left inside the block
+   * - Update request
+     - 375 ps
+     - 538 ps from pin to R1
+   * - Response
+     - 375 ps
+     - 538 ps from the R5 copy to the pin
+   * - Pass-through in
+     - 515 ps
+     - 398 ps from the west pin to stage 1
+   * - Pass-through out
+     - 470 ps
+     - 443 ps from stage 2 to the east pin
+   * - Snapshot stream
+     - 425 ps
+     - 488 ps each way
+   * - AXI4-Lite
+     - 945 ps
+     - 912 ps of the 1,886 ps period
+
+The macro read cycle holds 218 ps of macro output delay, 240 ps with the 10%
+derate of its typical-only timing view, ahead of the bank and copy select.
+
+The static IR drop budget is 2% of the supply on VDD and on VSS, with 2.5 mW
+for each macro (40 mW for the sixteen). SLVT cells are at most 32% of the
+cells, and LVT is the main flavor.
