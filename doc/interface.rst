@@ -140,7 +140,7 @@ contents that are in force in its cycle 1.
 
 An index at or above ``INDICES`` (``upd<p>_index[7]`` high) is out of range.
 It changes no counter and no tag, and it still gets its response in cycle 6,
-with a result of zero. It sets the pipe's bit in ``ERRORS``.
+with a result of zero. It sets the pipe's bit in ``ERRORS`` at edge 2.
 
 After a core reset every counter reads zero.
 
@@ -174,9 +174,10 @@ which ``cfg_bvalid`` rises *B*. For a ``FLIP``:
   update is not in the snapshot.
 
 A request in flight across the flip never reaches the frozen snapshot after
-the flip's drain. The drain lasts six cycles after the flip, and
-``STATUS.flip_draining`` is high during it. A scan started during the drain
-waits for its end.
+the flip's drain. For a flip performed at edge *F*, ``STATUS.flip_draining``
+rises at edge *F* and falls at edge *F* + 6, and a ``FLIP`` that would be
+performed at edge *F* + 1 to *F* + 6 is refused. A scan started during the
+drain waits for its end.
 
 Scans and the snapshot stream
 -----------------------------
@@ -208,11 +209,17 @@ accepted ``snap_tlast`` beat of a 128-index scan comes at most 2,100 cycles
 after the ``SCAN`` write's edge *B*.
 
 A scan may run while updates continue, and the snapshot it reads does not
-change. ``STATUS.scan_busy`` is high from the command until the last index
-has been read into the stream logic. ``STATUS.packet_open`` is high from the
-first beat that is presented until the beat with ``snap_tlast`` is accepted.
+change. ``snap_tlast`` is low while ``snap_tvalid`` is low.
 
-An ``ABORT`` command stops a scan at once:
+``STATUS.scan_busy`` rises at the edge at which the ``SCAN`` is performed
+(*B* - 1), and falls at the edge at which the last index enters the stream
+register, whose first beat is then presented. ``STATUS.packet_open`` rises at
+the edge at which the first beat of the packet is presented, and falls at the
+edge at which the beat with ``snap_tlast`` is accepted.
+
+An ``ABORT`` command stops a scan at the edge at which it is performed. A
+beat counts as presented if ``snap_tvalid`` was high before that edge, and no
+new index enters the stream register at that edge.
 
 * No further snapshot reads are made, reads in flight are discarded, the
   buffered values are dropped, and ``STATUS.scan_busy`` clears.
@@ -284,7 +291,10 @@ nothing and gets OKAY.
 
 The ``ERRORS`` bits are sticky. An event sets its bit, and only a write of
 one to the bit clears it. If an event comes in the same cycle as the clear,
-the bit stays set.
+the bit stays set. ``ERRORS.refused`` sets only for a ``CTRL`` write refused
+under the rules below, at the edge at which it would have been performed, and
+``ERRORS.aborted`` at the edge at which the ``ABORT`` is performed. A SLVERR
+for an unmapped offset or a read-only register sets no bit.
 
 Commands
 ~~~~~~~~
@@ -340,8 +350,12 @@ edges. These lengths let the configuration side see a core reset and clear
 the command handshake between the two clocks. You may assert either reset
 alone, at any time, or both together.
 
-No port accepts a transfer while the logic behind it is in reset, and every
-port accepts one in the first cycle after its reset ends.
+A reset acts from the first edge at which its clock samples it low, and ends
+at the first edge that samples it high. No port accepts a transfer while the
+logic behind it is in reset, and every port accepts one in the first cycle
+after its reset ends. Outputs come from flops, so in the cycle before the
+first edge that samples a reset low they still show the values loaded
+before.
 
 .. list-table::
    :header-rows: 1

@@ -167,8 +167,9 @@ latency.
    * - Per copy
      - bank 0 (indices 0 to 63) and bank 1 (indices 64 to 127)
    * - Read
-     - both banks of the copy addressed, ``index[6]`` selects the output
-       between edges 3 and 4
+     - only the addressed bank of the copy is enabled, and none when the
+       copy's valid tag is clear. ``index[6]`` selects the output between
+       edges 3 and 4.
    * - Write
      - only the bank and copy chosen by R4 are enabled at edge 6
    * - Withdrawn shape
