@@ -1,0 +1,62 @@
+# sra_stage flow settings
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+# Design
+export DESIGN_NAME = sra_stage
+export DESIGN_NICKNAME = sra_stage
+export PLATFORM = asap7
+export PLATFORM_DIR = $(PROJECT_DIR)/build/kit/asap7
+export SDC_FILE = $(FLOW_DIR)/constraints/sra_stage.sdc
+export FLOW_SDC = $(SDC_FILE)
+
+# Register file macro (the RTL's model is not read: the macro stays a black box)
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+
+# Synthesis
+export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+export INDICES ?= 128
+export VERILOG_TOP_PARAMS = INDICES $(INDICES)
+export CORNER = WC
+export ASAP7_USE_VT = LVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS ?= -noabc
+export ABC_AREA ?= 0
+export ABC_CLOCK_PERIOD_IN_PS = 943
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/scripts/clock_gate.tcl
+
+# Corners for repair and reports
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Floorplan
+export DIE_AREA ?= 0 0 158.32 123.32
+export CORE_AREA ?= 2.16 2.16 156.16 121.16
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_replace.tcl
+export IO_CONSTRAINTS = $(FLOW_DIR)/scripts/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/macro_place.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/scripts/tapcell.tcl
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(FLOW_DIR)/scripts/pdn.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5 M7
+
+# Placement
+export PLACE_DENSITY ?= 0.60
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/fences.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/pin_regions.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/place_check.tcl
+export TNS_END_PERCENT = 100
+
+# Reports
+export SKIP_REPORT_METRICS ?= 0

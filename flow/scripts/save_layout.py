@@ -1,0 +1,67 @@
+"""Layout picture"""
+import os
+import sys
+
+import klayout.db as db
+import klayout.lay as lay
+
+# Take the kit folder, the DEF and the picture's path
+# LEF paths count from the DEF's folder unless they are absolute.
+kit_dir, def_file, png_file = [os.path.abspath(argument) for argument in sys.argv[1:4]]
+
+# Read the DEF with the kit's LEF views
+print(f"save_layout: reading {def_file}")
+options = db.LoadLayoutOptions()
+lefdef = options.lefdef_config
+lefdef.produce_cell_outlines = True
+lefdef.macro_resolution_mode = 1
+lefdef.lef_files = [
+    f"{kit_dir}/lef/asap7_tech_1x_201209.lef",
+    f"{kit_dir}/lef/asap7sc7p5t_28_L_1x_220121a.lef",
+    f"{kit_dir}/lef/asap7sc7p5t_28_SL_1x_220121a.lef",
+    f"{kit_dir}/lef/fakeregfile_64x64.lef",
+]
+view = lay.LayoutView()
+index = view.load_layout(def_file, options, False)
+layout = view.cellview(index).layout()
+
+# Draw each standard cell and macro as its outline only
+top = layout.top_cell()
+cells = layout.layer(db.LayerInfo(100, 0, "CELLS"))
+macros = layout.layer(db.LayerInfo(101, 0, "MACROS"))
+for instance in top.each_inst():
+    target = macros if instance.cell.name.startswith("fakeregfile") else cells
+    top.shapes(target).insert(instance.bbox())
+top.clear_insts()
+
+# Draw the cells, the macros, the top straps and the pins
+styles = [
+    ("CELLS", 0x7080b0, 0x7080b0, 0),
+    ("MACROS", 0x202020, 0xc8a060, 0),
+    ("M9", 0x3050a0, 0x3050a0, 3),
+    ("M4.PIN", 0xd02020, 0xd02020, 0),
+    ("M5.PIN", 0xd02020, 0xd02020, 0),
+    ("M6.PIN", 0xd02020, 0xd02020, 0),
+    ("M7.PIN", 0xd02020, 0xd02020, 0),
+]
+view.clear_layers()
+for name, frame, fill, dither in styles:
+    found = [info for info in layout.layer_infos() if info.name == name]
+    if not found:
+        continue
+    node = lay.LayerProperties()
+    node.source = f"{found[0].layer}/{found[0].datatype}@{index + 1}"
+    node.frame_color = frame
+    node.fill_color = fill
+    node.dither_pattern = dither
+    view.insert_layer(view.end_layers(), node)
+
+# Save the picture
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+view.set_config("text-visible", "false")
+view.set_config("cell-box-visible", "false")
+view.max_hier()
+view.zoom_fit()
+view.save_image(png_file, 1600, 1250)
+print(f"save_layout: wrote {png_file}")
