@@ -105,7 +105,9 @@ says that the live copy was written in the current epoch, and a valid tag for
 each copy. A copy whose valid tag is clear reads as zero, so the macros need
 no initialization. No tag holds an epoch number, so an index left untouched
 for any number of epochs can never alias. The global epoch is one bit of
-parity, since a flip is refused while the previous one drains.
+parity. That is enough because a request's stamp is compared with the epoch
+only at its lookup, one edge after it is sampled, and two flips can't fall
+within one cycle.
 
 Every request carries its entry epoch, stamped at R1, and every copy decision
 uses that stamp, never the epoch register of a later cycle.
@@ -218,6 +220,36 @@ can fall between two ``clk_cfg`` edges. While the core is in reset, and in
 its first cycle after, the ``clk_cfg`` side answers with SLVERR itself from a
 registered copy of ``rst_core_n``, and keeps the request low, so the core
 never sees a stale request when it leaves reset.
+
+Protocol models
+---------------
+
+Two Murphi models check the command crossing and one update pipe cycle by
+cycle (see ``formal/README.rst``). They settled the following points, which
+the RTL follows:
+
+* The request, or the ``clk_cfg`` side's own SLVERR, is raised at the
+  ``clk_cfg`` edge at which the later of the write address and the write data
+  is accepted. Only then is a write accepted before a configuration reset
+  still performed.
+* The ``clk_cfg`` side must see a core reset from a copy of ``rst_core_n``
+  clocked by ``clk_core`` together with the live input. A copy clocked by
+  ``clk_cfg`` alone leaves a request unanswered when the core reset starts one
+  ``clk_core`` cycle after the request.
+* While the ``clk_cfg`` side waits, an outcome from the core wins over a core
+  reset seen at the same edge, so a ``FLIP`` performed just before a reset is
+  answered OKAY.
+* The drain is needed by the scan alone. A first scan read at *F* + 5 reads a
+  word that the last request of the closing epoch writes at the same edge, so
+  the bound is exact.
+* The copy compare in the forwarding is not needed for correctness, because
+  the pipe model passes without it. It is kept as a guard.
+* The handshake needs a core reset of at least two ``clk_core`` edges and a
+  configuration reset of one ``clk_cfg`` edge, so the specified minimum
+  lengths of four and two edges hold with margin.
+
+Each error trace that the models gave on a planted fault is kept under
+``tests/cases/model/`` and is the source of a directed case in the testbench.
 
 Clocks, resets and modes
 ------------------------
