@@ -9,7 +9,7 @@ SIGNOFF_THREADS ?= 8
 
 # Bench, lock and mutants
 test:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/test
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench,mutants,coverage,goals --out $(SIGNOFF_OUT)/test
 
 # Bench alone, for quick work
 function:

@@ -99,8 +99,10 @@ Bench runs are named by their plusargs (``test=NAME``).
        band than the floorplan has.
      - medium
      - ``INDICES`` is chosen at trial synthesis from 96, 128, 160 and 192,
-       and above 128 the outline is derived again before RTL freeze.
-     - trial synthesis record
+       and above 128 the outline is derived again before RTL freeze. Trial
+       synthesis chose 192, and the outline and bands were derived again
+       for 24 macros.
+     - trial synthesis record in ``runs/``, floorplan check in CI
    * - R1
      - ``ABORT`` while the first beat of the last index waits gives a
        full-length packet with false zeros, or one beat later a spurious

@@ -2,7 +2,7 @@ Stateful counter stage: interface
 =================================
 
 The stage ``sra_stage`` holds 64-bit counters for four independent update
-pipes. Each pipe has ``INDICES`` counters (128), and every counter has two
+pipes. Each pipe has ``INDICES`` counters (192), and every counter has two
 copies, so that one copy can be frozen as a snapshot while the other keeps
 counting. You update counters on the four update ports, freeze a snapshot with
 a ``FLIP`` command, and read the snapshot out on the snapshot stream with a
@@ -138,7 +138,7 @@ code *n*. After a configuration reset, op code *n* selects function *n*.
 The response is the counter's new value. A request uses the ``OP_SELECT``
 contents that are in force in its cycle 1.
 
-An index at or above ``INDICES`` (``upd<p>_index[7]`` high) is out of range.
+An index at or above ``INDICES`` (192 to 255) is out of range.
 It changes no counter and no tag, and it still gets its response in cycle 6,
 with a result of zero. It sets the pipe's bit in ``ERRORS`` at edge 2.
 
@@ -205,8 +205,8 @@ AXI4-Stream: once ``snap_tvalid`` is high, it and ``snap_tdata`` and
 may hold ``snap_tready`` low for any time. The stage reads snapshots only in
 the idle cycles of each pipe, so scans never delay an update. With
 ``snap_tready`` held high and one idle cycle in 16 on every pipe, the
-accepted ``snap_tlast`` beat of a 128-index scan comes at most 2,100 cycles
-after the ``SCAN`` write's edge *B*.
+accepted ``snap_tlast`` beat comes at most 2,100 cycles per 128 indices
+after the ``SCAN`` write's edge *B*, that is 3,150 cycles at 192 indices.
 
 A scan may run while updates continue, and the snapshot it reads does not
 change. ``snap_tlast`` is low while ``snap_tvalid`` is low.
@@ -280,14 +280,14 @@ Responses are OKAY (``2'b00``) or SLVERR (``2'b10``).
    * - 0x14
      - ``CONFIG``
      - R
-     - Bits 15:0 ``INDICES`` (128), bits 19:16 pipes (4), bits 23:20 latency
+     - Bits 15:0 ``INDICES`` (192), bits 19:16 pipes (4), bits 23:20 latency
        in cycles (6), bits 27:24 snapshot buffer depth per pipe (4)
 
 An access to an offset from 0x18 to 0xFC gets SLVERR, and a read returns
 zero. A write to ``STATUS``, ``EPOCH`` or ``CONFIG`` gets SLVERR and changes
 nothing. ``cfg_wstrb`` selects the bytes that a write changes. A ``CTRL`` or
 ``ERRORS`` write acts only on byte 0, so with ``cfg_wstrb[0]`` low it does
-nothing and gets OKAY.
+nothing and gets OKAY, unless the core is in reset (see Resets).
 
 The ``ERRORS`` bits are sticky. An event sets its bit, and only a write of
 one to the bit clears it. If an event comes in the same cycle as the clear,
@@ -382,9 +382,9 @@ before.
        response comes in the first ``clk_core`` cycle after the reset.
        ``ERRORS.refused`` does not set for these.
      - No transfer is accepted. All ready and valid outputs are low.
-       ``OP_SELECT`` returns to 0xE4E4E4E4. A write whose address and data
-       were both accepted before the reset is still performed, but its
-       response is lost.
+       ``OP_SELECT`` returns to 0xE4E4E4E4. A ``CTRL`` or ``ERRORS`` write
+       whose address and data were both accepted before the reset is still
+       performed, but its response is lost.
    * - ``ERRORS``
      - Cleared
      - No effect

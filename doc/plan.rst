@@ -3,10 +3,10 @@ Stateful counter stage: specification
 
 The stage ``sra_stage`` is one of eight identical stateful stages in the
 packet pipeline of a telemetry SmartNIC. It keeps 64-bit counters for four
-update pipes, 128 indices per pipe, with two copies of every counter so that
+update pipes, 192 indices per pipe, with two copies of every counter so that
 one copy can be frozen as a snapshot while the other keeps counting. It is a
 flat block on ASAP7, closed at 1.06 GHz (943 ps) at SS, 0.63 V and 100 C with
-on-chip variation. Its memories are 16 two-port ``fakeregfile_64x64`` macros.
+on-chip variation. Its memories are 24 two-port ``fakeregfile_64x64`` macros.
 The memory release that withdrew the 128x64 two-port macro forced the
 rebanking described below, at the same depth, width and latency as before.
 
@@ -69,7 +69,7 @@ pre-release block.
      - Port inputs, entry epoch stamp, range check
    * - 2
      - R2 lookup
-     - Tag select by index (128 to 1), copy decision, tag update, op
+     - Tag select by index (192 to 1), copy decision, tag update, op
        translation, bank read enable and address
    * - 3
      - macro read
@@ -152,8 +152,8 @@ Banks
 -----
 
 Bank *k* of copy *c* of pipe *p* holds indices 64\ *k* to 64\ *k* + 63 at
-address ``index[5:0]``. At 128 indices each copy takes two banks, so a pipe
-has four and the stage sixteen. The write masks are tied to all ones. The
+address ``index[5:0]``. At 192 indices each copy takes three banks, so a
+pipe has six and the stage 24. The write masks are tied to all ones. The
 pre-release block had one 128x64 macro per copy, and the bank select added by
 the rebanking sits in the macro read cycle, under the fixed six-cycle
 latency.
@@ -167,10 +167,10 @@ latency.
    * - Macro
      - ``fakeregfile_64x64``, 8.36 by 28 um, pins on its west edge on M4
    * - Per copy
-     - bank 0 (indices 0 to 63) and bank 1 (indices 64 to 127)
+     - bank 0 (indices 0 to 63), bank 1 (64 to 127) and bank 2 (128 to 191)
    * - Read
      - only the addressed bank of the copy is enabled, and none when the
-       copy's valid tag is clear. ``index[6]`` selects the output between
+       copy's valid tag is clear. ``index[7:6]`` selects the output between
        edges 3 and 4.
    * - Write
      - only the bank and copy chosen by R4 are enabled at edge 6
@@ -191,10 +191,11 @@ index *i*, the packer takes the four values into a 256-bit holding register
 and sends its two beats.
 
 The scan time follows from the idle slots. With one idle slot in 16, each
-pipe reads its 128 indices in at most 128 x 16 = 2,048 cycles. The drain
+pipe reads its 192 indices in at most 192 x 16 = 3,072 cycles. The drain
 (six cycles), the handshake to the core (one), the read latency (three) and
 the two beats of the last index add about 12, so a scan ends within about
-2,060 cycles, against the requirement of 2,100.
+3,084 cycles, against the requirement of 2,100 cycles per 128 indices
+(3,150 at 192).
 
 An ``ABORT`` stops the index counters, cancels the reads in flight, empties
 the buffers and clears scan busy in the same cycle. The holding register is
@@ -305,11 +306,11 @@ pipe columns in pipe order from west to east under their north pins.
      - Size
      - Contents
    * - North band
-     - 39 um high
+     - 21.6 um high
      - Each pipe's R1, R5 and tag array with its lookup, under its pins
    * - Macro band
-     - 60 um high
-     - Each pipe's banks in a 2 by 2 block, with the datapath channel
+     - 88 um high
+     - Each pipe's banks in a 2 by 3 block, with the datapath channel
    * - South band
      - 20 um high
      - Snapshot buffers, packer, stream registers, AXI4-Lite registers and
@@ -318,13 +319,13 @@ pipe columns in pipe order from west to east under their north pins.
      - 6 um wide
      - Pass-through stages 1 and 2, and the outer macros' halos
    * - Pipe columns
-     - 35.5 um wide
+     - 39.12 um wide
      - One pipe each
 
 In each pipe column, copy A stands on the west side mirrored (``MY``, pins
 facing east) and copy B on the east side unmirrored (``R0``, pins facing
-west), with bank 0 above bank 1. The channel between them, 35.5 - 2 x 8.36 =
-18.8 um wide, holds R2, R3, the forwarding, the function, R4, R5 and R6, and
+west), with bank 0 at the top, then banks 1 and 2. The channel between them,
+20.36 um wide, holds R2, R3, the forwarding, the function, R4, R5 and R6, and
 room for the hold buffers that every macro input needs (about 50 ps each).
 Neighboring pipes' banks stand back to back. Macros are placed ``R0`` or
 ``MY`` only, because their pins are on one vertical M4 edge.
@@ -341,31 +342,68 @@ power only, with the block's supply pins on M9.
 Sizes and margins
 -----------------
 
+The plan estimated 45,000 placed instances at 128 indices. Trial synthesis
+at each allowed size (see ``runs/``) gave far fewer cells than estimated, so
+the size was set to the value whose placed instance count, with the clock
+tree, hold buffers and repair, comes nearest 50,000.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 14 20 30
+
+   * - ``INDICES``
+     - Synthesized cells
+     - Flops
+     - Placed instances
+     - Expected with tree and repair
+   * - 96
+     - 23,671
+     - 6,383
+     - not placed
+     - under 40,000
+   * - 128
+     - 26,604
+     - 6,895
+     - 33,180
+     - about 41,000
+   * - 160
+     - 29,407
+     - 7,460
+     - 41,325 (large outline)
+     - about 46,000
+   * - 192
+     - 34,164
+     - 7,972
+     - 42,711
+     - about 50,000 to 52,000
+
+At 192 the outline is derived from the synthesized netlist:
+
 .. list-table::
    :header-rows: 1
    :widths: 44 56
 
    * - Item
-     - Estimate
-   * - Flops
-     - about 8,000 (tags 2,048, pipes 1,800, pass-through 1,154, snapshot
-       buffers and stream 1,300, configuration 300)
+     - Value
    * - Standard-cell area
-     - about 5,500 um2
+     - 4,681 um2 synthesized, 5,262 um2 after the scan-flop swap
    * - Macro area
-     - 16 x 8.36 x 28 um = 3,745 um2
-   * - Core at 50% utilization
-     - (5,500 + 3,745) / 0.5 = about 18,500 um2
+     - 24 x 8.36 x 28 um = 5,618 um2
+   * - Core at 50% starting utilization
+     - (5,262 + 5,618) / 0.5 = 21,761 um2
    * - Core outline at 1.3 to 1
-     - about 154 by 119 um
+     - 168.19 by 129.38 um, snapped to the 2.16 um grid as 168.48 by
+       129.60 um (49.8%)
    * - Pipe columns
-     - 4 x 35.5 + 2 x 6 = 154 um
+     - 4 x 39.12 + 2 x 6.0 = 168.48 um
    * - Bands
-     - 39 + 60 + 20 = 119 um
+     - 20.0 + 88.0 + 21.6 = 129.6 um
 
-These figures are estimates from the plan. The synthesized and placed
-figures are recorded with their runs in ``runs/``, and the outline is fixed
-at RTL freeze from the frozen netlist.
+The north band is about half of the 39 um that the first plan gave it at
+128 indices, because the three-bank macro band takes 88 um of a height fixed
+by the utilization and the aspect ratio. The tag flops that don't fit there
+are placed at the top of the channels, next to the lookup that reads them.
+The outline is fixed at RTL freeze from the frozen netlist.
 
 The port budgets leave the following time inside the block, after the 30 ps
 setup uncertainty:
@@ -400,5 +438,5 @@ The macro read cycle holds 218 ps of macro output delay, 240 ps with the 10%
 derate of its typical-only timing view, ahead of the bank and copy select.
 
 The static IR drop budget is 2% of the supply on VDD and on VSS, with 2.5 mW
-for each macro (40 mW for the sixteen). SLVT cells are at most 32% of the
+for each macro (60 mW for the 24). SLVT cells are at most 32% of the
 cells, and LVT is the main flavor.

@@ -3,7 +3,7 @@
 from collections import Counter, deque
 from dataclasses import dataclass, field
 
-INDICES = 128
+INDICES = 192
 PIPES = 4
 LATENCY = 6
 FIFO_DEPTH = 4

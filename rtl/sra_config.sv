@@ -1,7 +1,7 @@
 // Configuration registers and AXI4-Lite slave
 
 module sra_config #(
-  parameter int INDICES = 128
+  parameter int INDICES = 192
 ) (
   input  logic        clock,
   input  logic        reset_n,

@@ -1,7 +1,7 @@
 // Counter update pipe
 
 module sra_pipe #(
-  parameter  int INDICES = 128,
+  parameter  int INDICES = 192,
   localparam int INDEX_BITS = $clog2(INDICES),
   localparam int BANKS = (INDICES + 63) / 64
 ) (

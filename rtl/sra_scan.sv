@@ -1,7 +1,7 @@
 // Scan engine and snapshot stream
 
 module sra_scan #(
-  parameter  int INDICES = 128,
+  parameter  int INDICES = 192,
   localparam int INDEX_BITS = $clog2(INDICES)
 ) (
   input  logic                             clock,

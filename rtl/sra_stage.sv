@@ -1,7 +1,7 @@
 // Stateful counter stage
 
 module sra_stage #(
-  parameter int INDICES = 128
+  parameter int INDICES = 192
 ) (
   input  logic         clk_core,
   input  logic         clk_cfg,
