@@ -1,0 +1,115 @@
+Runs
+====
+
+Each row is one flow run on the full-size design at 8 threads. Timing is at
+the slow corner in ``func`` with scan flops, clock gates, 5% derates (10% on
+the register files) and uncertainty in, and with ideal clocks before the
+clock tree. Hold is at the fast corner. Overflow is from a global route of the
+placed design. A record of each run that decided something follows the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 8 10 10 10 12 8 6 10 12
+
+   * - Run
+     - Indices
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS / TNS (ps)
+     - Overflow
+     - DRC
+     - Instances
+     - Utilization
+   * - A no fences
+     - 128
+     - placed
+     - 0 (+56.0)
+     - 0
+     - -19.7 / -608
+     - not run
+     - not run
+     - 32,626
+     - 45.7%
+   * - B fences
+     - 128
+     - detailed placement failed (DPL-0033)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - C fences
+     - 128
+     - placed
+     - 0 (+27.7)
+     - 0
+     - -15.4 / -529
+     - not run
+     - not run
+     - 33,180
+     - 45.7%
+   * - D size trial
+     - 160
+     - placed
+     - 0 (+19.0)
+     - 0
+     - -23.6 / -481
+     - not run
+     - not run
+     - 41,325
+     - 38.8%
+   * - D size trial
+     - 192
+     - placed
+     - 0 (+28.8)
+     - 0
+     - -23.2 / -610
+     - not run
+     - not run
+     - 44,938
+     - 40.6%
+   * - E stock tree
+     - 128
+     - clock tree
+     - -100.7
+     - -28,145
+     - hold repair stopped at -324
+     - not run
+     - not run
+     - 39,343
+     - 
+   * - F
+     - 128
+     - placed
+     - 0 (+33.3)
+     - 0
+     - -15.4 / -532
+     - 0
+     - not run
+     - 33,180
+     - 45.7%
+   * - G
+     - 192
+     - placed
+     - 0 (+18.8)
+     - 0
+     - -24.8 / -396
+     - 0
+     - not run
+     - 42,711
+     - 51.8%
+
+A WNS of 0 means that no endpoint fails, and the worst slack is given in
+parentheses. The utilization counts cells with taps and macros over the core.
+Runs D used a provisional three-bank outline of 191.1 by 147.0 um, and run G
+the outline derived at 50% starting utilization.
+
+.. toctree::
+
+   size_trial
+   place_fences
+   stock_tree
+   place_192
