@@ -5,7 +5,7 @@ SIGNOFF_CONFIG := signoff/sra_stage.toml
 SIGNOFF_OUT := build/signoff
 SIGNOFF_THREADS ?= 8
 
-.PHONY: test function coverage early early-only latency own-check-faults clean
+.PHONY: test function coverage early early-only latency own-check-faults signoff signoff-run own-signoff clean
 
 # Bench, lock and mutants
 test:
@@ -29,14 +29,28 @@ latency:
 	python3 scripts/latency_match.py
 
 # Show that the own checks refuse bad inputs
-own-check-faults: flow-check-cases
+own-check-faults: flow-check-cases final-check-cases
 	@if python3 scripts/latency_match.py --case tests/cases/latency/corrupt_results.txt; then \
 	    echo "own-check-faults: the corrupted latency results were not refused"; exit 1; \
 	fi
 	@echo "own-check-faults: the corrupted latency results were refused"
 
+# Whole sign-off: rebuild to GDS, write the views, run signoff and the own checks
+signoff: final
+	$(MAKE) --no-print-directory handoff
+	$(MAKE) --no-print-directory -k signoff-run own-signoff
+
+signoff-run:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/sra_stage
+
+# Own checks of what signoff doesn't measure
+own-signoff: latency scan-shift xcheck xcheck-netlist final-checks
+	$(FLOW_PROJECT)/scripts/check_kit.sh $(FLOW_KIT) $(FLOW_RESULTS)/1_2_yosys.v
+
 clean:
 	rm -rf build/*
 
 include flow/flow.mk
--include formal/model.mk
+include flow/handoff.mk
+include tests/checks.mk
+include formal/model.mk

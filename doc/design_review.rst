@@ -22,7 +22,7 @@ Bench runs are named by their plusargs (``test=NAME``).
        scan streams zero and a later ADD loses the first one.
      - high
      - Every write sets the valid tag of the copy that it writes.
-     - ``test=flip_edges``, Murphi pipe model
+     - ``test=flip_edge``, Murphi pipe model
    * - D2
      - A one-cycle core event between two ``clk_cfg`` edges is never seen,
        and a command level held for one ``clk_cfg`` cycle acts on two
@@ -49,7 +49,7 @@ Bench runs are named by their plusargs (``test=NAME``).
      - medium
      - The clear wins. The live-select toggle and the valid set still
        apply.
-     - ``test=flip_edges``, Murphi pipe model
+     - ``test=flip_edge``, Murphi pipe model
    * - D5
      - A stalled stream keeps a scan busy, so every ``FLIP`` and ``SCAN`` is
        refused until a core reset.

@@ -18,7 +18,7 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 # Synthesis
 export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
 export SYNTH_HDL_FRONTEND = slang
-export INDICES ?= 128
+export INDICES ?= 192
 export VERILOG_TOP_PARAMS = INDICES $(INDICES)
 export CORNER = WC
 export ASAP7_USE_VT = LVT SLVT
@@ -34,8 +34,9 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Floorplan
-export DIE_AREA ?= 0 0 158.32 123.32
-export CORE_AREA ?= 2.16 2.16 156.16 121.16
+# Core of 168.48 x 129.60 um from flow/scripts/outline.tcl (make outline)
+export DIE_AREA ?= 0 0 172.80 133.92
+export CORE_AREA ?= 2.16 2.16 170.64 131.76
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_replace.tcl
 export IO_CONSTRAINTS = $(FLOW_DIR)/scripts/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/macro_place.tcl
@@ -57,6 +58,19 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/pin_regions.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/place_check.tcl
 export TNS_END_PERCENT = 100
+
+# Clock tree
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL = $(FLOW_DIR)/scripts/cts_prepare.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/scripts/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export SRA_SDC_FILE = $(FLOW_DIR)/constraints/sra_stage.sdc
+export HOLD_SLACK_MARGIN ?= 10
+
+# Finishing
+export GDS_ALLOW_EMPTY = fake.*
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/final_prepare.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/final_corners.tcl
 
 # Reports
 export SKIP_REPORT_METRICS ?= 0

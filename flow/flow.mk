@@ -20,7 +20,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=$(FLOW_THREADS) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: kit synth floorplan place place-report place-repair cts route final flow-check flow-check-cases flow-clean
+.PHONY: kit synth outline floorplan place place-report place-repair cts global-route route final final-report flow-check flow-check-cases flow-clean
 
 # Kit copy without the withdrawn macro
 kit: $(FLOW_KIT).ready
@@ -34,6 +34,11 @@ $(FLOW_KIT).ready: $(FLOW_DIR)/kit_setup.sh
 synth: kit
 	$(ORFS) synth
 	$(FLOW_PROJECT)/scripts/check_kit.sh $(FLOW_KIT) $(FLOW_RESULTS)/1_2_yosys.v
+
+# Core outline for 50% starting utilization at 1.3 to 1, from the synthesized netlist
+outline: synth
+	FLOW_KIT=$(FLOW_KIT) OUTLINE_NETLIST=$(FLOW_RESULTS)/1_2_yosys.v \
+	    $(OPENROAD) $(FLOW_DIR)/scripts/outline.tcl | grep '^outline:'
 
 floorplan: synth
 	$(ORFS) floorplan
@@ -56,11 +61,27 @@ place-repair: place
 cts: place
 	$(ORFS) cts
 
-route: cts
+global-route: cts
+	$(ORFS) grt
+
+route: global-route
 	$(ORFS) route
 
+# Everything from the RTL to 6_final.odb and 6_final.gds
 final: route
 	$(ORFS) finish
+
+# Timing, port register skew and clock slew of the routed design at each corner, and its picture
+FLOW_EXCERPTS = $(FLOW_WORK)/excerpts
+final-report:
+	mkdir -p $(FLOW_EXCERPTS)
+	for corner in slow fast typical; do \
+	    FLOW_KIT=$(FLOW_KIT) FLOW_SDC=$(FLOW_DIR)/constraints/sra_stage.sdc SIGNOFF_MODE=func REPORT_CORNER=$$corner \
+	        REPORT_ODB=$(FLOW_RESULTS)/6_final.odb REPORT_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	        $(OPENROAD) $(FLOW_DIR)/scripts/report_final.tcl > $(FLOW_EXCERPTS)/final_$$corner.txt || exit 1; \
+	    grep '^report_final:' $(FLOW_EXCERPTS)/final_$$corner.txt; \
+	done
+	$(PYTHON_EXE) $(FLOW_DIR)/scripts/save_layout.py $(FLOW_KIT) $(FLOW_RESULTS)/6_final.def $(FLOW_WORK)/final.png wires
 
 # CI: through global placement, with the flow's own checks
 flow-check: floorplan

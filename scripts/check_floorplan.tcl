@@ -71,8 +71,11 @@ if {$utilization > 60.0} {
 
 # Check the macros: count, orientation and the 2 by 2 block of each pipe
 set bank_pattern {^pipes\[(\d+)\]\.banks\[(\d+)\]\.memory\.macro$}
-if {[llength $macros] != $plan::macros} {
-    fail "[llength $macros] macros, expected $plan::macros"
+# Expect two copies of ceil(INDICES / 64) banks in each of the four pipes
+set indices [dict get $settings INDICES]
+set expected_macros [expr {8 * (($indices + 63) / 64)}]
+if {[llength $macros] != $expected_macros} {
+    fail "[llength $macros] macros, expected $expected_macros for $indices indices"
 }
 set boxes [dict create]
 foreach inst $macros {
@@ -113,8 +116,9 @@ dict for {pipe copies} $boxes {
     }
     lassign [dict get $copies 0 0] a_x0 - a_x1
     lassign [dict get $copies 1 0] b_x0 - b_x1
-    if {$b_x0 - $a_x1 < $plan::channel - 0.1} {
-        fail [format "pipe %d channel is %.2f um, less than %.1f" $pipe [expr {$b_x0 - $a_x1}] $plan::channel]
+    set channel [expr {$b_x0 - $a_x1}]
+    if {$channel < $plan::channel - 0.1 || $channel < 18.0} {
+        fail [format "pipe %d channel is %.2f um, less than %.1f" $pipe $channel [expr {max($plan::channel, 18.0)}]]
     }
     foreach copy {0 1} {
         for {set bank 1} {$bank < $plan::banks} {incr bank} {
@@ -261,7 +265,9 @@ foreach net_name {VDD VSS} {
         fail "$net_name pins are on [lsort -unique $pin_layers], not M9"
     }
 }
+# Decode the routed wires, which a placed database doesn't have yet
 set top_signal 0
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
         continue
@@ -274,11 +280,14 @@ foreach net [$block getNets] {
         }
     }
     set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        foreach shape [$wire getShapes] {
-            if {[[$shape getTechLayer] getRoutingLevel] > 7} {
-                incr top_signal
-            }
+    if {$wire eq "NULL"} {
+        continue
+    }
+    $decoder begin $wire
+    while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+        set layer [$decoder getLayer]
+        if {$layer ne "NULL" && [$layer getRoutingLevel] > 7} {
+            incr top_signal
         }
     }
 }

@@ -32,3 +32,13 @@ workload = "test=workload"
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from clk_cfg flops to clk_core flops"
+
+[[allow]]
+what = "constant_output"
+names = ["cfg_bresp[0]", "cfg_rresp[0]"]
+reason = "the slave answers only OKAY (00) and SLVERR (10), so bit 0 of each response is always low"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_awaddr[0]", "cfg_awaddr[1]", "cfg_araddr[0]", "cfg_araddr[1]"]
+reason = "every register is a 32-bit word, and the register map ignores the byte address bits"

@@ -78,9 +78,10 @@ for {set bit 511} {$bit >= 0} {incr bit -1} {
 }
 
 # Split them over the bands
-# The macros block M1 to M4, so only a share crosses the macro band, on M6 between the
-# straps; the rest runs on M4 and M6 at the heights of the north and south bands.
-set across_macros 160
+# The macros block M1 to M4, so only 80 bits a bank (about a fifth of the band's free M6
+# tracks) cross the macro band, on M6 between the straps. The rest run on M4 and M6 at the
+# heights of the north and south bands.
+set across_macros [expr {80 * $plan::banks}]
 set outside [expr {[llength $inputs] - $across_macros}]
 set north_height [expr {$plan::core_y1 - $plan::macro_top}]
 set south_height [expr {$plan::south_top - $plan::core_y0}]

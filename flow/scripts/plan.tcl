@@ -18,23 +18,40 @@ namespace eval plan {
     set macro_width 8.36
     set macro_height 28.0
 
-    # Count the banks, 64 indices each
-    set indices [expr {[info exists ::env(INDICES)] ? $::env(INDICES) : 128}]
-    set banks [expr {int(ceil($indices / 64.0))}]
-    set macros [expr {$banks * 2 * 4}]
+    # Count the pipes and banks from the register files in the netlist
+    set macro_pattern {^pipes\[(\d+)\]\.banks\[(\d+)\]\.memory\.macro$}
+    set macros 0
+    set pipe_names {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $macro_master} {
+            continue
+        }
+        if {![regexp $macro_pattern [string map {\\ {}} [$inst getName]] -> pipe]} {
+            error "plan: can't tell the pipe of [$inst getName]"
+        }
+        lappend pipe_names $pipe
+        incr macros
+    }
+    set pipes [llength [lsort -unique $pipe_names]]
+    if {!$pipes || $macros % (2 * $pipes)} {
+        error "plan: $macros register files don't split into two copies of $pipes pipes"
+    }
+    set banks [expr {$macros / (2 * $pipes)}]
 
     # Divide the core into bands, south to north
     set south_band 20.0
     set macro_band [expr {$banks * $macro_height + 4.0}]
     set south_top [expr {$core_y0 + $south_band}]
     set macro_top [expr {$south_top + $macro_band}]
+    set north_band [expr {$core_y1 - $macro_top}]
 
-    # Divide it into columns, west to east: flop column, four pipe columns, flop column
+    # Divide it into columns, west to east: flop column, pipe columns, flop column
+    # Neighboring pipes' banks stand back to back with only their row halos between them,
+    # so the channel takes the rest of the column.
     set flop_column 6.0
-    set pipes 4
     set pipe_column [expr {($core_x1 - $core_x0 - 2 * $flop_column) / $pipes}]
-    set channel 18.0
-    set column_margin [expr {($pipe_column - 2 * $macro_width - $channel) / 2.0}]
+    set column_margin 1.0
+    set channel [expr {$pipe_column - 2 * $macro_width - 2 * $column_margin}]
 
     # Align the macros where the row height and the M4 pitch meet, every 2.16 um, which
     # keeps the rows cut cleanly and the macro pins on track

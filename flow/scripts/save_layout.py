@@ -5,9 +5,10 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
-# Take the kit folder, the DEF and the picture's path
+# Take the kit folder, the DEF and the picture's path, and "wires" to draw the signal routing
 # LEF paths count from the DEF's folder unless they are absolute.
 kit_dir, def_file, png_file = [os.path.abspath(argument) for argument in sys.argv[1:4]]
+wires = sys.argv[4:5] == ["wires"]
 
 # Read the DEF with the kit's LEF views
 print(f"save_layout: reading {def_file}")
@@ -15,6 +16,7 @@ options = db.LoadLayoutOptions()
 lefdef = options.lefdef_config
 lefdef.produce_cell_outlines = True
 lefdef.macro_resolution_mode = 1
+lefdef.special_routing_datatype = 5
 lefdef.lef_files = [
     f"{kit_dir}/lef/asap7_tech_1x_201209.lef",
     f"{kit_dir}/lef/asap7sc7p5t_28_L_1x_220121a.lef",
@@ -34,19 +36,29 @@ for instance in top.each_inst():
     top.shapes(target).insert(instance.bbox())
 top.clear_insts()
 
-# Draw the cells, the macros, the top straps and the pins
+# Draw the cells, the macros, the top straps and the pins, and on request the signal wires
+# Supply wires are read on datatype 5, apart from the signal wires on datatype 0.
 styles = [
-    ("CELLS", 0x7080b0, 0x7080b0, 0),
-    ("MACROS", 0x202020, 0xc8a060, 0),
-    ("M9", 0x3050a0, 0x3050a0, 3),
-    ("M4.PIN", 0xd02020, 0xd02020, 0),
-    ("M5.PIN", 0xd02020, 0xd02020, 0),
-    ("M6.PIN", 0xd02020, 0xd02020, 0),
-    ("M7.PIN", 0xd02020, 0xd02020, 0),
+    ("CELLS", 0, 0x7080b0, 0x7080b0, 0),
+    ("MACROS", 0, 0x202020, 0xc8a060, 0),
+    ("M9", 5, 0x3050a0, 0x3050a0, 3),
+    ("M4.PIN", 2, 0xd02020, 0xd02020, 0),
+    ("M5.PIN", 2, 0xd02020, 0xd02020, 0),
+    ("M6.PIN", 2, 0xd02020, 0xd02020, 0),
+    ("M7.PIN", 2, 0xd02020, 0xd02020, 0),
 ]
+if wires:
+    styles[2:2] = [
+        ("M2", 0, 0xa0a0a0, 0xa0a0a0, 1),
+        ("M3", 0, 0x60b060, 0x60b060, 1),
+        ("M4", 0, 0xb080d0, 0xb080d0, 1),
+        ("M5", 0, 0x50a0d0, 0x50a0d0, 1),
+        ("M6", 0, 0xd09050, 0xd09050, 1),
+        ("M7", 0, 0xd05080, 0xd05080, 1),
+    ]
 view.clear_layers()
-for name, frame, fill, dither in styles:
-    found = [info for info in layout.layer_infos() if info.name == name]
+for name, datatype, frame, fill, dither in styles:
+    found = [info for info in layout.layer_infos() if info.name == name and info.datatype == datatype]
     if not found:
         continue
     node = lay.LayerProperties()

@@ -1,0 +1,137 @@
+# Clock tree completion and timing repair
+
+set block [ord::get_db_block]
+
+# Find where an instance's pin or centre stands, in um
+proc center {box} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# Find the port at the top of a clock net, through buffers only, or nothing
+proc buffered_root {net} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver "NULL"
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            return ""
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return ""
+}
+
+# List the leaves of each clock's register tree: nets that a tree buffer drives, that
+# clock scan flops, and that reach the port through buffers only (no clock gate)
+set leaves [dict create]
+foreach net [$block getNets] {
+    set driver "NULL"
+    set flops 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {[string match SDF* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+            incr flops
+        }
+    }
+    if {$driver eq "NULL" || !$flops || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        continue
+    }
+    set root [buffered_root $net]
+    if {$root ne ""} {
+        dict lappend leaves $root [list $net {*}[center [[$driver getInst] getBBox]]]
+    }
+}
+dict for {root nets} $leaves {
+    puts "cts_repair: $root has [llength $nets] register leaves"
+}
+
+# Hang each register file on its own buffer beside its clock pins, a sibling of the
+# nearest leaf buffer of its clock's register tree
+# The two clock pins load 50 fF, which on a shared leaf broke the clock slew limit.
+set macros [dict create]
+foreach entry $::macro_clock_pins {
+    lassign $entry inst_name pin net_name
+    dict lappend macros $inst_name [list $pin $net_name]
+}
+set index 0
+dict for {inst_name pins} $macros {
+    set inst [$block findInst $inst_name]
+    lassign [center [[$inst findITerm [lindex $pins 0 0]] getBBox]] px py
+    set root [lindex $pins 0 1]
+    if {![dict exists $leaves $root]} {
+        error "cts_repair: no register tree under $root for $inst_name"
+    }
+    set best ""
+    set best_distance 1e9
+    foreach leaf [dict get $leaves $root] {
+        lassign $leaf net x y
+        set distance [expr {abs($x - $px) + abs($y - $py)}]
+        if {$distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    foreach iterm [$best getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set leaf_buffer [$iterm getInst]
+        }
+    }
+
+    # Place the buffer in the channel, in front of the pins
+    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] "clkbuf_macro_$index"]
+    set net [odb::dbNet_create $block "clknet_macro_$index"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    foreach entry $pins {
+        [$inst findITerm [lindex $entry 0]] connect $net
+    }
+    lassign [center [$inst getBBox]] mx my
+    set dbu [$block getDbUnitsPerMicron]
+    set x [expr {$px > $mx ? $px + 1.5 : $px - 1.5 - [[$buffer getMaster] getWidth] / double($dbu)}]
+    $buffer setLocation [expr {round($x * $dbu)}] [expr {round($py * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    puts [format "cts_repair: %s clocked by %s, a sibling of %s %.1f um away" \
+        $inst_name [$buffer getName] [$leaf_buffer getName] $best_distance]
+    incr index
+}
+global_connect
+
+# Time the built tree: read the constraints again, which puts the port delays on the
+# registers' mean arrival, and propagate the clocks
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $::env(SRA_SDC_FILE)
+set_propagated_clock [all_clocks]
+puts "cts_repair: constraints read again from $::env(SRA_SDC_FILE)"
+
+# Report the tree before repair
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_tns -min
+
+# Repair setup and hold at both corners
+repair_timing_helper
+
+# Legalise the repair buffers
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# Report the repaired design
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_tns -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+puts "cts_repair: done"

@@ -2,7 +2,7 @@
 
 `sra_stage` is one stage of the stateful telemetry pipeline of a 400G SmartNIC. It keeps epoch-versioned 64-bit counters for four update pipes of 192 indices each, with two copies of every counter so that a `FLIP` freezes a snapshot while counting goes on. A scan engine streams the frozen snapshot on a 128-bit AXI4-Stream in the pipes' idle slots, an AXI4-Lite slave on `clk_cfg` takes commands and settings, and the 577-bit host-DMA completion bus passes through in exactly two register stages. The block is flat, on ASAP7 at 1.06 GHz (943 ps), on 24 two-port `fakeregfile_64x64` macros of the new memory release.
 
-<img src="runs/place_192.png" width="420" alt="Placed layout at 192 indices: three horizontal bands, the 24 register files in six columns of three">
+<img src="runs/place_192.png" width="420" alt="Placed layout at 192 indices: three horizontal bands, the 24 register files in eight columns of three">
 
 The specification is `doc/plan.rst`, the port and register behaviour `doc/interface.rst`, the review table `doc/design_review.rst` and the integration notes `doc/integration.rst`.
 
