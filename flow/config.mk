@@ -53,6 +53,12 @@ export IO_PLACER_V = M5 M7
 
 # Placement
 export PLACE_DENSITY ?= 0.60
+
+# Leave slew margin in design repair
+# The first routed layout had 118 pass-through D pins over their 320 ps limit at the slow
+# corner, because the routed bus nets came out longer than the placement estimate.
+export SLEW_MARGIN ?= 25
+export CAP_MARGIN ?= 15
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/fences.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/pin_regions.tcl

@@ -88,6 +88,7 @@ module sra_pipe #(
   assign tag_valid_b = valid_b[lookup_index];
 
   // Decide copies
+  logic same_epoch;
   logic update_hit;
   logic first_write;
   logic write_copy;
@@ -96,13 +97,16 @@ module sra_pipe #(
   logic read_request;
 
   assign update_hit = r1_valid & r1_in_range;
-  assign first_write = (r1_epoch == epoch) & !tag_current;
+  assign same_epoch = r1_epoch == epoch;
+  assign first_write = same_epoch & !tag_current;
   assign write_copy = tag_live ^ first_write;
   assign read_copy = r1_valid ? tag_live : tag_live ^ tag_current;
   assign read_valid = read_copy ? tag_valid_b : tag_valid_a;
   assign read_request = (update_hit | scan_issue) & read_valid;
 
   // Update tags
+  // Each index decides its own copy from its own tags, which are the ones the lookup selects
+  // when its index matches. This keeps the 192-way select off the tag write path.
   // The flip clears every current-epoch tag and wins over a set at the same edge, while the
   // live toggle and the valid set of that lookup still apply.
   always_ff @(posedge clock) begin
@@ -114,13 +118,13 @@ module sra_pipe #(
     end else begin
       for (int i = 0; i < INDICES; i++) begin
         if (update_hit && r1_index == INDEX_BITS'(i)) begin
-          live[i] <= live[i] ^ first_write;
-          valid_a[i] <= valid_a[i] | !write_copy;
-          valid_b[i] <= valid_b[i] | write_copy;
+          live[i] <= live[i] ^ (same_epoch & !current[i]);
+          valid_a[i] <= valid_a[i] | !(live[i] ^ (same_epoch & !current[i]));
+          valid_b[i] <= valid_b[i] | (live[i] ^ (same_epoch & !current[i]));
         end
         if (flip) begin
           current[i] <= 1'b0;
-        end else if (update_hit && first_write && r1_index == INDEX_BITS'(i)) begin
+        end else if (update_hit && same_epoch && !current[i] && r1_index == INDEX_BITS'(i)) begin
           current[i] <= 1'b1;
         end
       end

@@ -102,6 +102,27 @@ placed design. A record of each run that decided something follows the table.
      - 42,711
      - 51.8%
 
+   * - H
+     - 192
+     - clock tree
+     - 0
+     - 0
+     - met
+     - not run
+     - not run
+     - 
+     - 
+   * - I
+     - 192
+     - GDS
+     - -40.1
+     - -9,062
+     - +2.5 / 0
+     - 0
+     - 0
+     - 49,934
+     - 55.1%
+
 A WNS of 0 means that no endpoint fails, and the worst slack is given in
 parentheses. The utilization counts cells with taps and macros over the core.
 Runs D used a provisional three-bank outline of 191.1 by 147.0 um, and run G
@@ -113,3 +134,5 @@ the outline derived at 50% starting utilization.
    place_fences
    stock_tree
    place_192
+   route_192
+   signoff_first

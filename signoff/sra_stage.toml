@@ -1,10 +1,13 @@
 include = "signoff/sra_stage.limits.toml"
 design = "design.json"
 
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/results/asap7/sra_stage/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/sra_stage/base/6_final.odb"
-gds = "build/flow/results/asap7/sra_stage/base/6_final.gds"
+synth = "$flow/results/asap7/sra_stage/base/1_2_yosys.v"
+odb = "$flow/results/asap7/sra_stage/base/6_final.odb"
+gds = "$flow/results/asap7/sra_stage/base/6_final.gds"
 
 [[macro]]
 name = "fakeregfile_64x64"

@@ -21,11 +21,13 @@ add_pdn_stripe -grid core -layer M6 -width $plan::m6_width -spacing $plan::m6_sp
     -pitch $plan::m6_pitch -offset $plan::m6_offset
 
 # Join M6 to the top layers with M7 straps
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
+# The first routed layout dropped 3.3% at the register files with M7 at 10.8 um and M8 and
+# M9 at 21.6 um, so these pitches are halved to give each bank more paths down.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 2.0
 
 # Lay the top straps on M8 and M9, for power only
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.0
 
 # Connect the layers
 # The default via arrays from M6 up break the deck's cut spacing (V6 and V7 at 45 nm,
