@@ -123,6 +123,17 @@ placed design. A record of each run that decided something follows the table.
      - 49,934
      - 55.1%
 
+   * - K
+     - 192
+     - GDS
+     - -20.0
+     - -403
+     - +3.9 / 0
+     - 0
+     - 0
+     - 47,852 placed cells
+     - 56.7%
+
 A WNS of 0 means that no endpoint fails, and the worst slack is given in
 parentheses. The utilization counts cells with taps and macros over the core.
 Runs D used a provisional three-bank outline of 191.1 by 147.0 um, and run G
@@ -136,3 +147,4 @@ the outline derived at 50% starting utilization.
    place_192
    route_192
    signoff_first
+   signoff_second
