@@ -104,13 +104,25 @@ module sra_pipe #(
   assign read_valid = read_copy ? tag_valid_b : tag_valid_a;
   assign read_request = (update_hit | scan_issue) & read_valid;
 
+  // Tag reset
+  // The tags clear from a registered copy of the core reset, one edge after the port.
+  // The port's input budget does not cover the fan-out to every tag of a pipe, and no tag
+  // is looked up or cleared by a command at the first edge after the core reset: R1 and the
+  // scan engine are empty then, and the core performs no command in that cycle. Since the
+  // core reset lasts at least four edges, the tags read the same at every port.
+  logic tag_reset_n;
+
+  always_ff @(posedge clock) begin
+    tag_reset_n <= reset_n;
+  end
+
   // Update tags
   // Each index decides its own copy from its own tags, which are the ones the lookup selects
   // when its index matches. This keeps the 192-way select off the tag write path.
   // The flip clears every current-epoch tag and wins over a set at the same edge, while the
   // live toggle and the valid set of that lookup still apply.
   always_ff @(posedge clock) begin
-    if (!reset_n) begin
+    if (!tag_reset_n) begin
       live <= '0;
       current <= '0;
       valid_a <= '0;
