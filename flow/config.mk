@@ -73,6 +73,16 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export SRA_SDC_FILE = $(FLOW_DIR)/constraints/sra_stage.sdc
 export HOLD_SLACK_MARGIN ?= 10
 
+# ECO on the routed design, before the fill cells (flow/scripts/eco.tcl)
+# Run K's routed layout missed setup by 20 ps and the slew limit on 26 pins at SS, where the
+# extracted pass-through nets came out longer than the global route's estimate.
+export PRE_FILLCELL_TCL = $(FLOW_DIR)/scripts/eco.tcl
+export SRA_ECO_ROUNDS ?= 1
+export SRA_ECO_SLEW_MARGIN ?= 20
+export SRA_ECO_CAP_MARGIN ?= 15
+export SRA_ECO_SETUP_MARGIN ?= 5
+export SRA_ECO_HOLD_MARGIN ?= 5
+
 # Finishing
 export GDS_ALLOW_EMPTY = fake.*
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/final_prepare.tcl
