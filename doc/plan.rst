@@ -144,6 +144,13 @@ the lookup's live-select toggle and valid set still apply. The frozen copy of
 an index is the other copy when its current-epoch tag is set, and the live
 copy otherwise.
 
+Each pipe clears its tags from a register of ``rst_core_n``, one edge after
+the port. The port's input budget could not cover the fan-out to all 768 tags
+of a pipe (run K missed setup by 20 ps there). The delay cannot be seen at the
+ports: the core reset lasts at least four edges, and at the first edge after
+it neither an update nor a scan read looks up a tag and no command is
+performed.
+
 The last request of the closing epoch writes its copy five cycles after the
 flip edge, so the scan engine makes no read before the sixth. After that
 drain no write can reach a frozen copy.
@@ -377,7 +384,8 @@ tree, hold buffers and repair, comes nearest 50,000.
      - 42,711
      - about 50,000 to 52,000
 
-At 192 the outline is derived from the synthesized netlist:
+At 192 the outline is derived from the frozen RTL's synthesized netlist by
+``flow/scripts/outline.tcl``:
 
 .. list-table::
    :header-rows: 1
@@ -386,24 +394,25 @@ At 192 the outline is derived from the synthesized netlist:
    * - Item
      - Value
    * - Standard-cell area
-     - 4,681 um2 synthesized, 5,262 um2 after the scan-flop swap
+     - 5,008 um2 synthesized, 5,590 um2 after the scan-flop swap
    * - Macro area
      - 24 x 8.36 x 28 um = 5,618 um2
    * - Core at 50% starting utilization
-     - (5,262 + 5,618) / 0.5 = 21,761 um2
+     - (5,590 + 5,618) / 0.5 = 22,415 um2
    * - Core outline at 1.3 to 1
-     - 168.19 by 129.38 um, snapped to the 2.16 um grid as 168.48 by
-       129.60 um (49.8%)
+     - 170.70 by 131.31 um, snapped to the 2.16 um grid as 170.64 by
+       131.76 um (aspect 1.295, 49.8%)
    * - Pipe columns
-     - 4 x 39.12 + 2 x 6.0 = 168.48 um
+     - 4 x 39.66 + 2 x 6.0 = 170.64 um
    * - Bands
-     - 20.0 + 88.0 + 21.6 = 129.6 um
+     - 20.0 + 88.0 + 23.76 = 131.76 um
 
 The north band is about half of the 39 um that the first plan gave it at
 128 indices, because the three-bank macro band takes 88 um of a height fixed
 by the utilization and the aspect ratio. The tag flops that don't fit there
 are placed at the top of the channels, next to the lookup that reads them.
-The outline is fixed at RTL freeze from the frozen netlist.
+The outline was fixed at RTL freeze from the frozen netlist. The runs before it
+used 168.48 by 129.60 um, derived from an earlier netlist.
 
 The port budgets leave the following time inside the block, after the 30 ps
 setup uncertainty:

@@ -34,9 +34,9 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Floorplan
-# Core of 168.48 x 129.60 um from flow/scripts/outline.tcl (make outline)
-export DIE_AREA ?= 0 0 172.80 133.92
-export CORE_AREA ?= 2.16 2.16 170.64 131.76
+# Core of 170.64 x 131.76 um from flow/scripts/outline.tcl (make outline) on the frozen netlist
+export DIE_AREA ?= 0 0 174.96 136.08
+export CORE_AREA ?= 2.16 2.16 172.80 133.92
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_replace.tcl
 export IO_CONSTRAINTS = $(FLOW_DIR)/scripts/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/macro_place.tcl

@@ -93,7 +93,7 @@ FLOW_CASES = $(FLOW_PROJECT)/tests/cases
 flow-check-cases:
 	! $(FLOW_PROJECT)/scripts/check_kit.sh $(FLOW_HOME)/platforms/asap7
 	! $(FLOW_PROJECT)/scripts/check_kit.sh $(FLOW_KIT) $(FLOW_CASES)/netlist_withdrawn_macro.v
-	for case in floorplan_macro_r180 floorplan_pin_west; do \
+	for case in floorplan_macro_r180 floorplan_pin_west floorplan_signal_m8; do \
 	    CHECK_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb BAD_ODB=$(FLOW_WORK)/$$case.odb $(OPENROAD) $(FLOW_CASES)/$$case.tcl || exit 1; \
 	    if CHECK_ODB=$(FLOW_WORK)/$$case.odb $(OPENROAD) $(FLOW_PROJECT)/scripts/check_floorplan.tcl; then \
 	        echo "flow-check-cases: $$case was not refused"; exit 1; \
