@@ -77,9 +77,6 @@ export HOLD_SLACK_MARGIN ?= 10
 # Run K's routed layout missed setup by 20 ps and the slew limit on 26 pins at SS, where the
 # extracted pass-through nets came out longer than the global route's estimate.
 export PRE_FILLCELL_TCL = $(FLOW_DIR)/scripts/eco.tcl
-export SRA_ECO_ROUNDS ?= 1
-export SRA_ECO_SLEW_MARGIN ?= 20
-export SRA_ECO_CAP_MARGIN ?= 15
 export SRA_ECO_SETUP_MARGIN ?= 5
 export SRA_ECO_HOLD_MARGIN ?= 5
 

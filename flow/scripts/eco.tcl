@@ -1,25 +1,32 @@
 # ECO on the routed design, before the fill cells
 #
-# Each round extracts the routed wires, reads the constraints again on the built tree and
-# reports setup, hold, slew and capacitance at both corners. While something is violated,
-# it repairs design rules and timing on the extracted parasitics, legalises only the new
-# and resized cells, routes the changed nets again globally and then every signal net in
-# detail along the updated guides. The flow's own extraction gave the same worst
-# setup slack as sign-off on the first routed layout at 192 indices (-20.03 against
-# -20.0 ps), so the rounds judge by it.
+# It extracts the routed wires, reads the constraints again on the built tree and reports
+# setup, hold, slew and capacitance at both corners, judged as sign-off judges them: the
+# flow's own extraction gave the same worst setup slack as sign-off on run K's layout
+# (-20.03 against -20.0 ps). Then, in two steps:
 #
-# Sourced by the fill stage (PRE_FILLCELL_TCL) on 5_2_route.odb. Writes 5_3_eco.odb.
-# Settings: SRA_ECO_ROUNDS, SRA_ECO_SLEW_MARGIN, SRA_ECO_CAP_MARGIN, SRA_ECO_SETUP_MARGIN,
-# SRA_ECO_HOLD_MARGIN (percent and ps). The stage erases the flow's own margins.
+# 1. Where slew, capacitance or hold is violated, it sizes up the drivers of the failing
+#    pins and the cells on failing setup paths, judged on the extracted parasitics, which
+#    a resized cell leaves valid since it keeps its nets; adds hold buffers; legalises the
+#    new and resized cells; and routes every signal net again, since the router takes up
+#    every net again on a routed database anyway. It extracts and reports again.
+# 2. Where setup is short of SRA_ECO_SETUP_MARGIN, it swaps the cells on the failing paths
+#    from LVT to their SLVT twins, which have the same outline, pins and metal, so the
+#    wires and their parasitics stay and nothing is routed again. A swap that makes hold
+#    negative is taken back.
+#
+# Slew at pins that a port drives is reported, not repaired. Sourced by the fill stage (PRE_FILLCELL_TCL) on 5_2_route.odb; writes
+# 5_3_eco.odb when it changed something. The stage erases the flow's own margins, hence
+# SRA_ECO_SETUP_MARGIN and SRA_ECO_HOLD_MARGIN (ps).
 
-foreach name {SRA_ECO_ROUNDS SRA_ECO_SLEW_MARGIN SRA_ECO_CAP_MARGIN SRA_ECO_SETUP_MARGIN
-              SRA_ECO_HOLD_MARGIN SRA_SDC_FILE RCX_RULES CORNERS DONT_USE_CELLS} {
+foreach name {SRA_ECO_SETUP_MARGIN SRA_ECO_HOLD_MARGIN SRA_SDC_FILE RCX_RULES CORNERS DONT_USE_CELLS} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         error "eco: $name is not set"
     }
 }
 
 set ::eco_block [ord::get_db_block]
+source [file join [file dirname [info script]] eco_size.tcl]
 define_process_corner -ext_model_index 0 X
 
 # Extract the routed wires, read them at each corner and time the built tree
@@ -35,25 +42,18 @@ proc eco_extract {round} {
     set_propagated_clock [all_clocks]
 }
 
-# Count what is violated; zero when nothing is
+# Report setup, hold, slew and capacitance; return the worst slacks in ps and the counts
 proc eco_report {round} {
-    set setup [sta::worst_slack_cmd max]
-    set hold [sta::worst_slack_cmd min]
+    set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
+    set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
     set slew [sta::max_slew_violation_count]
     set cap [sta::max_capacitance_violation_count]
-    puts [format "eco: round %d worst setup %.1f ps, worst hold %.1f ps, %d slew and %d capacitance violations" \
-        $round [expr {$setup * 1e12}] [expr {$hold * 1e12}] $slew $cap]
+    puts [format "eco: %s worst setup %.1f ps, worst hold %.1f ps, %d slew and %d capacitance violations" \
+        $round $setup $hold $slew $cap]
     report_tns
     report_tns -min
     report_check_types -max_slew -max_capacitance -violators
-    set misses [expr {$slew + $cap}]
-    if {$setup < 0} {
-        incr misses
-    }
-    if {$hold < 0} {
-        incr misses
-    }
-    return $misses
+    return [dict create setup $setup hold $hold slew $slew cap $cap]
 }
 
 # Instance masters and places, and each net's pins, to find what a repair touched
@@ -87,18 +87,27 @@ proc eco_nets {} {
     return $state
 }
 
-# One round of repair and incremental routing
-proc eco_repair {round} {
+# Size up the drivers of pins over their slew limit and the cells on failing setup paths,
+# legalise the resized cells and route every signal net again
+proc eco_size_round {} {
     set instances [eco_instances]
     set nets [eco_nets]
 
+    # Size only: a resized cell keeps its nets, so the extracted parasitics still hold.
+    # The router's callbacks must be set up before the resizer swaps a master (it stopped
+    # with signal 11 in GlobalRouter::addDirtyNet without them).
     global_route -start_incremental
     set_dont_use $::env(DONT_USE_CELLS)
-    repair_design -slew_margin $::env(SRA_ECO_SLEW_MARGIN) -cap_margin $::env(SRA_ECO_CAP_MARGIN) -verbose
-    repair_timing -setup -setup_margin $::env(SRA_ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+    set resized [eco_size_slew]
+    puts "eco: sized $resized drivers for slew"
+    repair_timing -setup -sequence "sizeup,swap" -setup_margin $::env(SRA_ECO_SETUP_MARGIN) \
+        -repair_tns 100 -verbose
+    # Hold buffers bring new nets, which the new route takes in
     repair_timing -hold -hold_margin $::env(SRA_ECO_HOLD_MARGIN) -verbose
+    report_worst_slack -max
+    report_worst_slack -min
 
-    # Legalise only the new and resized cells: lock the others in place
+    # Legalise only the resized cells: lock the others in place
     set locked {}
     foreach inst [$::eco_block getInsts] {
         set name [$inst getName]
@@ -116,7 +125,8 @@ proc eco_repair {round} {
     }
     check_placement -verbose
 
-    # Count what the repair touched: new, resized or moved cells, and nets whose pins changed
+    # Remove the wires of the nets on every new, resized or moved cell, and of every net
+    # whose pins changed
     set touched [dict create]
     set new_cells 0
     set changed_cells 0
@@ -145,13 +155,13 @@ proc eco_repair {round} {
             dict set touched $name 1
         }
     }
-    puts "eco: round $round added $new_cells cells, resized or moved $changed_cells, changed [dict size $touched] nets"
+    puts "eco: added $new_cells cells, resized or moved $changed_cells, changed [dict size $touched] nets"
 
-    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$round.rpt
-
-    # Route every signal net again in detail, along the updated guides
-    # With only the changed nets' wires removed, the router took up every net again over the
-    # old wires of the others (1.4 million violations in the first pass on run K's layout).
+    # Route every signal net again, globally where it changed and in detail everywhere
+    # The router on this version takes up every net again on a routed database: with only
+    # the touched nets' wires removed, the first pass over run K's layout had 868,000
+    # violations, over the old wires of the others.
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
     set removed 0
     foreach net [$::eco_block getNets] {
         if {![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -159,30 +169,35 @@ proc eco_repair {round} {
             incr removed
         }
     }
-    puts "eco: round $round removed the wires of $removed nets"
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc_$round.rpt \
+    puts "eco: removed the wires of $removed nets"
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt \
         -output_maze $::env(RESULTS_DIR)/maze_eco.log -verbose 1 -drc_report_iter_step 5
-    if {[check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_$round.log]} {
-        repair_antennas
-        detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc_$round.rpt \
-            -output_maze $::env(RESULTS_DIR)/maze_eco.log -verbose 1 -drc_report_iter_step 5
-        if {[check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_$round.log]} {
-            error "eco: antenna violations remain after round $round"
-        }
+    if {[check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]} {
+        error "eco: antenna violations after the detailed route"
     }
     if {![design_is_routed]} {
-        error "eco: nets are left unrouted after round $round"
+        error "eco: nets are left unrouted after the detailed route"
     }
 }
 
-set round 0
-eco_extract $round
-while {[eco_report $round] && $round < $::env(SRA_ECO_ROUNDS)} {
-    incr round
-    eco_repair $round
-    eco_extract $round
+# First the sizing round, with its new route, where slew or capacitance is violated; then
+# the threshold swaps, which need no routing, where setup is short of the margin
+eco_extract 0
+set state [eco_report routed]
+set changed 0
+if {[dict get $state slew] || [dict get $state cap] || [dict get $state hold] < 0} {
+    eco_size_round
+    eco_extract 1
+    set state [eco_report "sized and routed again"]
+    set changed 1
 }
-if {$round} {
+if {[dict get $state setup] < $::env(SRA_ECO_SETUP_MARGIN)} {
+    if {[eco_swap_vt $::env(SRA_ECO_SETUP_MARGIN)]} {
+        set state [eco_report "threshold swapped"]
+        set changed 1
+    }
+}
+if {$changed} {
     orfs_write_db $::env(RESULTS_DIR)/5_3_eco.odb
 }
-puts "eco: done after $round rounds"
+puts "eco: done"

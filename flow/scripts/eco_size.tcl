@@ -1,0 +1,198 @@
+# Sizing procedures for the ECO on the routed design
+#
+# A resized cell keeps its nets, so the extracted parasitics stay valid and the slack and
+# slew that these procedures judge by are those of the routed wires.
+
+# List the pins over their slew limit, with their slack in ps
+proc eco_slew_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -digits 3
+    set text [sta::redirect_string_end]
+    set pins [dict create]
+    foreach line [split $text \n] {
+        if {[regexp {^(\S+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+\(VIOLATED\)} $line -> pin limit slew slack]} {
+            if {![dict exists $pins $pin] || $slack < [dict get $pins $pin]} {
+                dict set pins $pin $slack
+            }
+        } elseif {[regexp {VIOLATED} $line]} {
+            error "eco: can't read the slew report line '$line'"
+        }
+    }
+    return $pins
+}
+
+# Find the instance that drives a pin's net, or an empty string when a port drives it
+proc eco_driver {pin_name} {
+    # The database keeps the backslashes of escaped names, which the timing reports drop
+    set iterm [$::eco_block findITerm [string map {[ \\[ ] \\]} $pin_name]]
+    if {$iterm eq "NULL"} {
+        error "eco: no pin $pin_name"
+    }
+    if {[$iterm isOutputSignal]} {
+        return [$iterm getInst]
+    }
+    set net [$iterm getNet]
+    foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal]} {
+            return [$driver getInst]
+        }
+    }
+    return ""
+}
+
+# List the stronger cells of the same function and threshold flavor, smallest first
+# Scan flops may be sized up too: the flow keeps them from synthesis and repair only.
+proc eco_stronger {inst} {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {![regexp {_ASAP7_75t_(\w+)$} $name -> flavor]} {
+        return {}
+    }
+    set area [expr {[$master getWidth] * [$master getHeight]}]
+    set lib_cell [lindex [get_lib_cells */$name] 0]
+    sta::make_equiv_cells [$lib_cell liberty_library]
+    set candidates {}
+    foreach equiv [sta::find_equiv_cells $lib_cell] {
+        set equiv_name [get_name $equiv]
+        if {$equiv_name eq $name || ![string match "*_ASAP7_75t_$flavor" $equiv_name]} {
+            continue
+        }
+        if {[regexp {x1p|xp|DFFHQx4} $equiv_name]} {
+            continue
+        }
+        set equiv_master [[ord::get_db] findMaster $equiv_name]
+        if {$equiv_master eq "NULL"} {
+            continue
+        }
+        set equiv_area [expr {[$equiv_master getWidth] * [$equiv_master getHeight]}]
+        if {$equiv_area > $area} {
+            lappend candidates [list $equiv_area $equiv_name]
+        }
+    }
+    set names {}
+    foreach candidate [lsort -integer -index 0 $candidates] {
+        lappend names [lindex $candidate 1]
+    }
+    return $names
+}
+
+# Size up the driver of each pin over its slew limit until the pin passes or no stronger
+# cell is left; a size that worsens the worst setup slack is taken back
+proc eco_size_slew {} {
+    set resized 0
+    set unfixed {}
+    for {set pass 1} {$pass <= 4} {incr pass} {
+        set violators [eco_slew_violators]
+        if {![dict size $violators]} {
+            break
+        }
+        set drivers [dict create]
+        foreach pin [dict keys $violators] {
+            set driver [eco_driver $pin]
+            if {$driver eq ""} {
+                dict set unfixed $pin "driven by a port"
+                continue
+            }
+            dict set drivers [$driver getName] $driver
+        }
+        set progress 0
+        dict for {name driver} $drivers {
+            set setup [sta::worst_slack_cmd max]
+            set before [[$driver getMaster] getName]
+            foreach candidate [eco_stronger $driver] {
+                replace_cell [sta::find_instance $name] $candidate
+                if {[sta::worst_slack_cmd max] < $setup - 1e-12} {
+                    replace_cell [sta::find_instance $name] $before
+                    continue
+                }
+                puts "eco: $name $before -> $candidate for slew"
+                incr resized
+                incr progress
+                break
+            }
+        }
+        if {!$progress} {
+            break
+        }
+    }
+    foreach pin [dict keys [eco_slew_violators]] {
+        if {![dict exists $unfixed $pin]} {
+            dict set unfixed $pin "no stronger driver passes"
+        }
+    }
+    dict for {pin reason} $unfixed {
+        puts "eco: slew at $pin left: $reason"
+    }
+    return $resized
+}
+
+# Swap the cells on failing setup paths from LVT to their SLVT twins
+# The twins have the same outline, pins and metal, and differ only in the implant layers,
+# so the routed wires and their parasitics stay as they are and no routing follows. A
+# swap that makes the worst hold slack negative, or worse where it was negative already,
+# is taken back.
+proc eco_swap_vt {margin} {
+    set swapped 0
+    set reverted 0
+    for {set pass 1} {$pass <= 8} {incr pass} {
+        set ends [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+            -slack_max $margin]
+        if {![llength $ends]} {
+            break
+        }
+        # Take the cell names first: the paths are freed once a swap changes the timing
+        set paths {}
+        foreach path_end $ends {
+            set cells {}
+            foreach pin [[$path_end path] pins] {
+                if {[$pin is_top_level_port] || [sta::pin_direction $pin] ne "output"} {
+                    continue
+                }
+                lappend cells [get_full_name [$pin instance]]
+            }
+            lappend paths $cells
+        }
+        set progress 0
+        foreach cells $paths {
+            set hold [sta::worst_slack_cmd min]
+            set done {}
+            foreach name $cells {
+                set inst [$::eco_block findInst [string map {[ \\[ ] \\]} $name]]
+                if {$inst eq "NULL"} {
+                    error "eco: no instance $name"
+                }
+                set master [[$inst getMaster] getName]
+                if {![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} twin]} {
+                    continue
+                }
+                if {[[ord::get_db] findMaster $twin] eq "NULL"} {
+                    continue
+                }
+                replace_cell [sta::find_instance [$inst getName]] $twin
+                lappend done [list [$inst getName] $master $twin]
+            }
+            if {![llength $done]} {
+                continue
+            }
+            if {[sta::worst_slack_cmd min] < min(0.0, $hold)} {
+                foreach entry $done {
+                    lassign $entry name master twin
+                    replace_cell [sta::find_instance $name] $master
+                }
+                incr reverted [llength $done]
+                continue
+            }
+            foreach entry $done {
+                lassign $entry name master twin
+                puts "eco: $name $master -> $twin for setup"
+            }
+            incr swapped [llength $done]
+            incr progress
+        }
+        if {!$progress} {
+            break
+        }
+    }
+    puts "eco: $swapped cells swapped to SLVT, $reverted swaps taken back for hold"
+    return $swapped
+}
