@@ -196,3 +196,29 @@ proc eco_swap_vt {margin} {
     puts "eco: $swapped cells swapped to SLVT, $reverted swaps taken back for hold"
     return $swapped
 }
+
+# Swap the drivers of pins over their slew limit from LVT to their SLVT twins, which
+# drive harder from the same outline, pins and metal; a swap that makes the worst hold
+# slack negative is taken back
+proc eco_swap_vt_slew {} {
+    set swapped 0
+    foreach pin [dict keys [eco_slew_violators]] {
+        set driver [eco_driver $pin]
+        if {$driver eq ""} {
+            continue
+        }
+        set master [[$driver getMaster] getName]
+        if {![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} twin] || [[ord::get_db] findMaster $twin] eq "NULL"} {
+            continue
+        }
+        set hold [sta::worst_slack_cmd min]
+        replace_cell [sta::find_instance [$driver getName]] $twin
+        if {[sta::worst_slack_cmd min] < min(0.0, $hold)} {
+            replace_cell [sta::find_instance [$driver getName]] $master
+            continue
+        }
+        puts "eco: [$driver getName] $master -> $twin for slew"
+        incr swapped
+    }
+    return $swapped
+}
