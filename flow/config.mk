@@ -79,6 +79,7 @@ export HOLD_SLACK_MARGIN ?= 10
 export PRE_FILLCELL_TCL = $(FLOW_DIR)/scripts/eco.tcl
 export SRA_ECO_SETUP_MARGIN ?= 5
 export SRA_ECO_HOLD_MARGIN ?= 5
+export SRA_ECO_CLOCK_REACH ?= 60
 
 # Finishing
 export GDS_ALLOW_EMPTY = fake.*

@@ -1,15 +1,19 @@
 # ECO on the routed design, before the fill cells
 #
-# It extracts the routed wires, reads the constraints again on the built tree and reports
+# It extracts the routed wires (in a session of its own, since extraction drops the
+# router's patches from the wires it reads), reads the constraints again on the built
+# tree and reports
 # setup, hold, slew and capacitance at both corners, judged as sign-off judges them: the
 # flow's own extraction gave the same worst setup slack as sign-off on run K's layout
 # (-20.03 against -20.0 ps). Then, in two steps:
 #
-# 1. Where slew, capacitance or hold is violated, it sizes up the drivers of the failing
-#    pins and the cells on failing setup paths, judged on the extracted parasitics, which
-#    a resized cell leaves valid since it keeps its nets; adds hold buffers; legalises the
-#    new and resized cells; and routes every signal net again, since the router takes up
-#    every net again on a routed database anyway. It extracts and reports again.
+# 1. Where slew, capacitance or hold is violated, or a clock buffer reaches a flop from
+#    more than SRA_ECO_CLOCK_REACH um, it sizes up the drivers of the failing pins and the
+#    cells on failing setup paths, judged on the extracted parasitics, which a resized
+#    cell leaves valid since it keeps its nets; adds hold buffers; moves such far flops
+#    next to their clock buffer's other sinks; legalises the new, resized and moved cells;
+#    and routes every signal net again, since the router takes up every net again on a
+#    routed database anyway. It extracts and reports again.
 # 2. Where setup is short of SRA_ECO_SETUP_MARGIN, it swaps the cells on the failing paths
 #    from LVT to their SLVT twins, which have the same outline, pins and metal, so the
 #    wires and their parasitics stay and nothing is routed again. A swap that makes hold
@@ -19,7 +23,8 @@
 # 5_3_eco.odb when it changed something. The stage erases the flow's own margins, hence
 # SRA_ECO_SETUP_MARGIN and SRA_ECO_HOLD_MARGIN (ps).
 
-foreach name {SRA_ECO_SETUP_MARGIN SRA_ECO_HOLD_MARGIN SRA_SDC_FILE RCX_RULES CORNERS DONT_USE_CELLS} {
+foreach name {SRA_ECO_SETUP_MARGIN SRA_ECO_HOLD_MARGIN SRA_ECO_CLOCK_REACH SRA_SDC_FILE RCX_RULES CORNERS DONT_USE_CELLS
+              RESULTS_DIR LOG_DIR} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         error "eco: $name is not set"
     }
@@ -27,21 +32,6 @@ foreach name {SRA_ECO_SETUP_MARGIN SRA_ECO_HOLD_MARGIN SRA_SDC_FILE RCX_RULES CO
 
 set ::eco_block [ord::get_db_block]
 source [file join [file dirname [info script]] eco_size.tcl]
-define_process_corner -ext_model_index 0 X
-
-# Extract the routed wires, read them at each corner and time the built tree
-proc eco_extract {round} {
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    set spef $::env(RESULTS_DIR)/5_3_eco_$round.spef
-    write_spef $spef
-    foreach corner $::env(CORNERS) {
-        read_spef -corner $corner $spef
-    }
-    set ::clock_tree_built 1
-    read_sdc $::env(SRA_SDC_FILE)
-    set_propagated_clock [all_clocks]
-}
-
 # Report setup, hold, slew and capacitance; return the worst slacks in ps and the counts
 proc eco_report {round} {
     set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
@@ -107,7 +97,10 @@ proc eco_size_round {} {
     report_worst_slack -max
     report_worst_slack -min
 
-    # Legalise only the resized cells: lock the others in place
+    # Bring the flops that a clock buffer reaches from afar next to its other sinks
+    puts "eco: [eco_pull_clock_sinks $::env(SRA_ECO_CLOCK_REACH)] flops moved to their clock buffer"
+
+    # Legalise only the new, resized and moved cells: lock the others in place
     set locked {}
     foreach inst [$::eco_block getInsts] {
         set name [$inst getName]
@@ -180,14 +173,21 @@ proc eco_size_round {} {
     }
 }
 
-# First the sizing round, with its new route, where slew or capacitance is violated; then
-# the threshold swaps, which need no routing, where setup is short of the margin
-eco_extract 0
+# First the sizing round, with its new route, where slew, capacitance or hold is
+# violated; then the threshold swaps, which need no routing, where setup is short of the
+# margin. Extraction runs in sessions of its own, on database files, since it drops the
+# router's patches from the wires of the session that runs it.
+eco_read_extracted $::env(RESULTS_DIR)/5_2_route.odb $::env(RESULTS_DIR)/5_3_eco_0.spef \
+    $::env(LOG_DIR)/5_3_eco_extract_0.log
 set state [eco_report routed]
 set changed 0
-if {[dict get $state slew] || [dict get $state cap] || [dict get $state hold] < 0} {
+set far [llength [eco_far_clock_sinks $::env(SRA_ECO_CLOCK_REACH)]]
+puts "eco: $far flops more than $::env(SRA_ECO_CLOCK_REACH) um from their clock buffer"
+if {[dict get $state slew] || [dict get $state cap] || [dict get $state hold] < 0 || $far} {
     eco_size_round
-    eco_extract 1
+    orfs_write_db $::env(RESULTS_DIR)/5_3_eco_routed.odb
+    eco_read_extracted $::env(RESULTS_DIR)/5_3_eco_routed.odb $::env(RESULTS_DIR)/5_3_eco_1.spef \
+        $::env(LOG_DIR)/5_3_eco_extract_1.log
     set state [eco_report "sized and routed again"]
     set changed 1
 }

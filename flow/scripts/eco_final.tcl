@@ -8,7 +8,7 @@
 # makes hold negative is taken back. Sourced by the final report stage through
 # flow/scripts/final_prepare.tcl; its changes go into 6_final.odb.
 
-foreach name {SRA_ECO_SETUP_MARGIN SRA_SDC_FILE RCX_RULES CORNERS} {
+foreach name {SRA_ECO_SETUP_MARGIN SRA_SDC_FILE RCX_RULES CORNERS RESULTS_DIR LOG_DIR} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         error "eco_final: $name is not set"
     }
@@ -16,16 +16,10 @@ foreach name {SRA_ECO_SETUP_MARGIN SRA_SDC_FILE RCX_RULES CORNERS} {
 set ::eco_block [ord::get_db_block]
 source [file join [file dirname [info script]] eco_size.tcl]
 
-# Extract the wires and time the built tree at each corner
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/6_eco.spef
-foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/6_eco.spef
-}
-set ::clock_tree_built 1
-read_sdc $::env(SRA_SDC_FILE)
-set_propagated_clock [all_clocks]
+# Extract the wires in a session of its own, which drops the router's patches there and
+# not here, and time the built tree at each corner
+eco_read_extracted $::env(RESULTS_DIR)/6_1_fill.odb $::env(RESULTS_DIR)/6_eco.spef \
+    $::env(LOG_DIR)/6_eco_extract.log
 
 proc eco_final_report {what} {
     puts [format "eco_final: %s worst setup %.1f ps, worst hold %.1f ps, %d slew violations" $what \

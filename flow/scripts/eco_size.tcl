@@ -3,6 +3,8 @@
 # A resized cell keeps its nets, so the extracted parasitics stay valid and the slack and
 # slew that these procedures judge by are those of the routed wires.
 
+set ::eco_scripts [file dirname [file normalize [info script]]]
+
 # List the pins over their slew limit, with their slack in ps
 proc eco_slew_violators {} {
     sta::redirect_string_begin
@@ -221,4 +223,94 @@ proc eco_swap_vt_slew {} {
         incr swapped
     }
     return $swapped
+}
+
+# Extract a database file in a session of its own and read its parasitics at each corner,
+# then time the built tree
+# The session that extracts drops the router's patches from its wires, so it writes nothing.
+proc eco_read_extracted {odb spef log} {
+    set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
+    set script [file join $::eco_scripts eco_extract.tcl]
+    exec env ECO_EXTRACT_ODB=$odb ECO_EXTRACT_SPEF=$spef $openroad -exit -no_init -no_splash \
+        -threads 4 $script >& $log
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $spef
+    }
+    set ::clock_tree_built 1
+    read_sdc $::env(SRA_SDC_FILE)
+    set_propagated_clock [all_clocks]
+}
+
+# List the flops that a clock tree's buffer reaches over more than limit um (Manhattan,
+# centre to centre), each with the centre of the buffer's other sinks
+# On run M's layout the tree put three FIFO flops of pipe 0 about 100 um from their leaf
+# buffer, with the buffer's other sinks, which left 184 ps of clock slew at them (TT).
+proc eco_far_clock_sinks {limit} {
+    set far {}
+    foreach net [$::eco_block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            continue
+        }
+        lassign [eco_center $driver] dx dy
+        set near {}
+        set out {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {$inst eq $driver} {
+                continue
+            }
+            lassign [eco_center $inst] x y
+            if {abs($x - $dx) + abs($y - $dy) > $limit && [string match SDF* [[$inst getMaster] getName]]} {
+                lappend out $inst
+            } else {
+                lappend near [list $x $y]
+            }
+        }
+        if {![llength $out] || ![llength $near]} {
+            continue
+        }
+        set sx 0.0
+        set sy 0.0
+        foreach point $near {
+            set sx [expr {$sx + [lindex $point 0]}]
+            set sy [expr {$sy + [lindex $point 1]}]
+        }
+        foreach inst $out {
+            lappend far [list $inst [expr {$sx / [llength $near]}] [expr {$sy / [llength $near]}]]
+        }
+    }
+    return $far
+}
+
+proc eco_center {inst} {
+    set box [$inst getBBox]
+    set dbu [$::eco_block getDbUnitsPerMicron]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# Move those flops to the centre of their clock buffer's other sinks; the legaliser then
+# finds them a place there
+proc eco_pull_clock_sinks {limit} {
+    set dbu [$::eco_block getDbUnitsPerMicron]
+    set moved 0
+    foreach entry [eco_far_clock_sinks $limit] {
+        lassign $entry inst x y
+        lassign [eco_center $inst] ox oy
+        set master [$inst getMaster]
+        $inst setLocation [expr {round(($x * $dbu - [$master getWidth] / 2.0))}] \
+            [expr {round(($y * $dbu - [$master getHeight] / 2.0))}]
+        puts [format "eco: %s moved from %.1f %.1f to %.1f %.1f, next to its clock buffer's other sinks" \
+            [$inst getName] $ox $oy $x $y]
+        incr moved
+    }
+    return $moved
 }
