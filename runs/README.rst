@@ -134,10 +134,48 @@ placed design. A record of each run that decided something follows the table.
      - 47,852 placed cells
      - 56.7%
 
+   * - M clean checkout
+     - 192
+     - GDS (``make signoff``)
+     - -2.1
+     - 1 endpoint
+     - +5.6 / 0
+     - 0
+     - 14,419
+     - 48,564 placed cells
+     - 55.3%
+
+   * - N ECO, no clock step
+     - 192
+     - GDS
+     - 0 (+9.1)
+     - 0
+     - +1.0 / 0
+     - 0
+     - 0
+     - 48,507 placed cells
+     - 55.3%
+
+   * - O ECO
+     - 192
+     - GDS
+     - 0 (+13.2)
+     - 0
+     - +0.5 / 0
+     - 0
+     - 0
+     - 48,507 placed cells
+     - 55.3%
+
 A WNS of 0 means that no endpoint fails, and the worst slack is given in
 parentheses. The utilization counts cells with taps and macros over the core.
-Runs D used a provisional three-bank outline of 191.1 by 147.0 um, and run G
-the outline derived at 50% starting utilization.
+Runs D used a provisional three-bank outline of 191.1 by 147.0 um, runs G to K
+the outline derived at 50% starting utilization from an earlier netlist
+(168.48 by 129.60 um), and runs M to O the one derived from the frozen
+netlist (170.64 by 131.76 um). Runs I to O are timed by sign-off on the
+extracted layout; run M is the whole ``make signoff`` from a clean checkout,
+and runs N and O restart it at the ECO stage (``signoff_third``,
+``signoff_fourth``). DRC counts the kit deck's findings.
 
 .. toctree::
 
@@ -148,3 +186,6 @@ the outline derived at 50% starting utilization.
    route_192
    signoff_first
    signoff_second
+   eco_k
+   signoff_third
+   signoff_fourth
