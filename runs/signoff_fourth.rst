@@ -13,7 +13,8 @@ checkout.
 - Run N: the ECO of commit ``37da270`` less its clock step (as with
   ``SRA_ECO_CLOCK_REACH`` set beyond the die).
 - Run O: commit ``37da270`` as it stands. ``signoff run signoff/sra_stage.toml
-  -D flow=build/flow_n3 -j 8 --record`` took 11 minutes:
+  -D flow=build/flow_n3 -j 8 --record`` (``build/flow_n3`` is run O's folder)
+  took 11 minutes:
 
 ::
 
@@ -95,6 +96,41 @@ final), the kit and netlist check, and the latency match (33,397 responses, 0
 differences). The flow's own report of run O: clock slew at most 55.9 ps (SS),
 44.9 ps (TT) and 40.3 ps (FF), port registers within 30.9 ps of the mean at
 SS.
+
+The worst paths of run O in sign-off's reports (``func``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 38 12
+
+   * - Check
+     - Startpoint
+     - Endpoint
+     - Slack
+   * - setup, SS
+     - ``pipes[0].update.r1_index[1]``
+     - ``pipes[0].update.r2_read_copy``
+     - +13.2 ps
+   * - setup, SS
+     - ``rst_core_n`` (port)
+     - ``configuration.cfg_bresp[1]``
+     - +16.9 ps
+   * - setup, SS
+     - ``passthrough.out_data[287]``
+     - ``dma_out_data[287]`` (port)
+     - +24.6 ps
+   * - hold, FF
+     - ``pipes[2].update.response_result[51]``
+     - ``scan.snap_tdata[70]``
+     - +0.5 ps
+   * - hold, FF
+     - ``pipes[3].update.r5_value[0]``
+     - ``scan.pipes[3].fifo.entries[2].word[19]``
+     - +2.1 ps
+   * - hold, FF
+     - ``pipes[2].update.response_result[43]``
+     - ``scan.upper_half[86]``
+     - +2.7 ps
 
 Hold at FF is met by 0.5 ps only. The ECO's threshold swaps take back any swap
 that makes hold negative, but leave no margin; a later round should keep 5 ps.
