@@ -100,3 +100,9 @@ max = 6
 figure = "snapshot_cycles_per_128_indices"
 value = "bench_snapshot_cycles * 128 / bench_indices"
 max = 2100
+
+# Outline fixed at RTL freeze: a die of 174.96 by 136.08 um around a core of 170.64 by 131.76 um,
+# 50% starting utilization of the frozen netlist at 1.3:1
+[[goal]]
+figure = "die_area_um2"
+max = 23809
