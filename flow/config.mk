@@ -73,6 +73,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export SRA_SDC_FILE = $(FLOW_DIR)/constraints/sra_stage.sdc
 export HOLD_SLACK_MARGIN ?= 10
 
+# Longest reach from a leaf clock buffer to a flop, in um
+export SRA_CLOCK_REACH ?= 40
+
 # ECO on the routed design, before the fill cells (flow/scripts/eco.tcl)
 # Run K's routed layout missed setup by 20 ps and the slew limit on 26 pins at SS, where the
 # extracted pass-through nets came out longer than the global route's estimate.

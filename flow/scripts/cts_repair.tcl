@@ -28,6 +28,25 @@ proc buffered_root {net} {
     return ""
 }
 
+# Make a sibling of a clock buffer, on the same input net, that drives the given pins
+# from near the given point (um); the legaliser finds it a site
+proc sibling_buffer {buffer suffix iterms x y} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set sibling [odb::dbInst_create $block [$buffer getMaster] "clkbuf_$suffix"]
+    set net [odb::dbNet_create $block "clknet_$suffix"]
+    $net setSigType CLOCK
+    [$sibling findITerm A] connect [[$buffer findITerm A] getNet]
+    [$sibling findITerm Y] connect $net
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    $sibling setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $sibling setPlacementStatus PLACED
+    return $sibling
+}
+
 # List the leaves of each clock's register tree: nets that a tree buffer drives, that
 # clock scan flops, and that reach the port through buffers only (no clock gate)
 set leaves [dict create]
@@ -86,23 +105,81 @@ dict for {inst_name pins} $macros {
     }
 
     # Place the buffer in the channel, in front of the pins
-    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] "clkbuf_macro_$index"]
-    set net [odb::dbNet_create $block "clknet_macro_$index"]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
-    [$buffer findITerm Y] connect $net
-    foreach entry $pins {
-        [$inst findITerm [lindex $entry 0]] connect $net
-    }
     lassign [center [$inst getBBox]] mx my
     set dbu [$block getDbUnitsPerMicron]
-    set x [expr {$px > $mx ? $px + 1.5 : $px - 1.5 - [[$buffer getMaster] getWidth] / double($dbu)}]
-    $buffer setLocation [expr {round($x * $dbu)}] [expr {round($py * $dbu)}]
-    $buffer setPlacementStatus PLACED
+    set x [expr {$px > $mx ? $px + 1.5 : $px - 1.5 - [[$leaf_buffer getMaster] getWidth] / double($dbu)}]
+    set iterms {}
+    foreach entry $pins {
+        lappend iterms [$inst findITerm [lindex $entry 0]]
+    }
+    set buffer [sibling_buffer $leaf_buffer macro_$index $iterms $x $py]
     puts [format "cts_repair: %s clocked by %s, a sibling of %s %.1f um away" \
         $inst_name [$buffer getName] [$leaf_buffer getName] $best_distance]
     incr index
 }
+
+# Give flops far from their leaf buffer a sibling buffer of their own
+# The tree builder hangs a gated clock's sinks on leaves by count: on run M it drove
+# FIFO flops of pipe 0, which placement had put beside their data source, from a leaf
+# 100 um away (184 ps of clock slew at TT).
+set reach $::env(SRA_CLOCK_REACH)
+set split 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+        continue
+    }
+    lassign [center [$driver getBBox]] dx dy
+    set far {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {$inst eq $driver || ![string match SDF* [[$inst getMaster] getName]]} {
+            continue
+        }
+        lassign [center [$inst getBBox]] x y
+        if {abs($x - $dx) + abs($y - $dy) > $reach} {
+            lappend far [list $iterm $x $y]
+        }
+    }
+
+    # Group the far flops that lie within half the reach of each other
+    while {[llength $far]} {
+        lassign [lindex $far 0] seed sx sy
+        set group {}
+        set rest {}
+        foreach entry $far {
+            lassign $entry iterm x y
+            if {abs($x - $sx) + abs($y - $sy) <= $reach / 2.0} {
+                lappend group $entry
+            } else {
+                lappend rest $entry
+            }
+        }
+        set far $rest
+        set gx 0.0
+        set gy 0.0
+        set iterms {}
+        foreach entry $group {
+            lassign $entry iterm x y
+            set gx [expr {$gx + $x / [llength $group]}]
+            set gy [expr {$gy + $y / [llength $group]}]
+            lappend iterms $iterm
+        }
+        set buffer [sibling_buffer $driver reach_$split $iterms $gx $gy]
+        puts [format "cts_repair: %d flops %.1f um from %s hung on its sibling %s" \
+            [llength $group] [expr {abs($gx - $dx) + abs($gy - $dy)}] [$driver getName] [$buffer getName]]
+        incr split
+    }
+}
+puts "cts_repair: $split sibling buffers for flops beyond $reach um"
 global_connect
 
 # Time the built tree: read the constraints again, which puts the port delays on the
