@@ -76,13 +76,15 @@ export HOLD_SLACK_MARGIN ?= 10
 # Longest reach from a leaf clock buffer to a flop, in um
 export SRA_CLOCK_REACH ?= 40
 
-# ECO on the routed design, before the fill cells (flow/scripts/eco.tcl)
+# ECO on the routed design, before the fill cells
 # Run K's routed layout missed setup by 20 ps and the slew limit on 26 pins at SS, where the
-# extracted pass-through nets came out longer than the global route's estimate.
+# extracted pass-through nets came out longer than the global route's estimate. Setup and
+# hold must keep the ECO margins (ps) at sign-off. Hold is repaired to a wider margin,
+# since the new route moves it by a few ps.
 export PRE_FILLCELL_TCL = $(FLOW_DIR)/scripts/eco.tcl
 export SRA_ECO_SETUP_MARGIN ?= 5
 export SRA_ECO_HOLD_MARGIN ?= 5
-export SRA_ECO_CLOCK_REACH ?= 60
+export SRA_ECO_HOLD_REPAIR_MARGIN ?= 10
 
 # Finishing
 export GDS_ALLOW_EMPTY = fake.*

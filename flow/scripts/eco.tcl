@@ -1,30 +1,7 @@
-# ECO on the routed design, before the fill cells
-#
-# It extracts the routed wires (in a session of its own, since extraction drops the
-# router's patches from the wires it reads), reads the constraints again on the built
-# tree and reports
-# setup, hold, slew and capacitance at both corners, judged as sign-off judges them: the
-# flow's own extraction gave the same worst setup slack as sign-off on run K's layout
-# (-20.03 against -20.0 ps). Then, in two steps:
-#
-# 1. Where slew, capacitance or hold is violated, or a clock buffer reaches a flop from
-#    more than SRA_ECO_CLOCK_REACH um, it sizes up the drivers of the failing pins and the
-#    cells on failing setup paths, judged on the extracted parasitics, which a resized
-#    cell leaves valid since it keeps its nets; adds hold buffers; moves such far flops
-#    next to their clock buffer's other sinks; legalises the new, resized and moved cells;
-#    and routes every signal net again, since the router takes up every net again on a
-#    routed database anyway. It extracts and reports again.
-# 2. Where setup is short of SRA_ECO_SETUP_MARGIN, it swaps the cells on the failing paths
-#    from LVT to their SLVT twins, which have the same outline, pins and metal, so the
-#    wires and their parasitics stay and nothing is routed again. A swap that makes hold
-#    negative is taken back.
-#
-# Slew at pins that a port drives is reported, not repaired. Sourced by the fill stage (PRE_FILLCELL_TCL) on 5_2_route.odb; writes
-# 5_3_eco.odb when it changed something. The stage erases the flow's own margins, hence
-# SRA_ECO_SETUP_MARGIN and SRA_ECO_HOLD_MARGIN (ps).
+# ECO on the routed design
 
-foreach name {SRA_ECO_SETUP_MARGIN SRA_ECO_HOLD_MARGIN SRA_ECO_CLOCK_REACH SRA_SDC_FILE RCX_RULES CORNERS DONT_USE_CELLS
-              RESULTS_DIR LOG_DIR} {
+foreach name {SRA_ECO_SETUP_MARGIN SRA_ECO_HOLD_MARGIN SRA_ECO_HOLD_REPAIR_MARGIN SRA_SDC_FILE RCX_RULES CORNERS
+              DONT_USE_CELLS RESULTS_DIR REPORTS_DIR LOG_DIR} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         error "eco: $name is not set"
     }
@@ -32,21 +9,23 @@ foreach name {SRA_ECO_SETUP_MARGIN SRA_ECO_HOLD_MARGIN SRA_ECO_CLOCK_REACH SRA_S
 
 set ::eco_block [ord::get_db_block]
 source [file join [file dirname [info script]] eco_size.tcl]
+
 # Report setup, hold, slew and capacitance; return the worst slacks in ps and the counts
 proc eco_report {round} {
-    set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
-    set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
+    set setup [expr {[eco_setup_slack] * 1e12}]
+    set hold [expr {[eco_hold_slack] * 1e12}]
     set slew [sta::max_slew_violation_count]
     set cap [sta::max_capacitance_violation_count]
-    puts [format "eco: %s worst setup %.1f ps, worst hold %.1f ps, %d slew and %d capacitance violations" \
+    puts [format "eco: %s worst setup %.1f ps (func), worst hold %.1f ps (func and shift), %d slew and %d capacitance violations" \
         $round $setup $hold $slew $cap]
-    report_tns
     report_tns -min
     report_check_types -max_slew -max_capacitance -violators
+    eco_view setup
+    report_tns
     return [dict create setup $setup hold $hold slew $slew cap $cap]
 }
 
-# Instance masters and places, and each net's pins, to find what a repair touched
+# Record instance masters and places, and each net's pins
 proc eco_instances {} {
     set state [dict create]
     foreach inst [$::eco_block getInsts] {
@@ -77,30 +56,31 @@ proc eco_nets {} {
     return $state
 }
 
-# Size up the drivers of pins over their slew limit and the cells on failing setup paths,
-# legalise the resized cells and route every signal net again
+# Size, add hold buffers, legalise and route again
 proc eco_size_round {} {
     set instances [eco_instances]
     set nets [eco_nets]
 
-    # Size only: a resized cell keeps its nets, so the extracted parasitics still hold.
+    # Size only, so that the extracted parasitics still hold
     # The router's callbacks must be set up before the resizer swaps a master (it stopped
     # with signal 11 in GlobalRouter::addDirtyNet without them).
     global_route -start_incremental
     set_dont_use $::env(DONT_USE_CELLS)
-    set resized [eco_size_slew]
+    set resized [eco_size_slew $::env(SRA_ECO_HOLD_MARGIN)]
     puts "eco: sized $resized drivers for slew"
+    eco_view setup
     repair_timing -setup -sequence "sizeup,swap" -setup_margin $::env(SRA_ECO_SETUP_MARGIN) \
         -repair_tns 100 -verbose
-    # Hold buffers bring new nets, which the new route takes in
-    repair_timing -hold -hold_margin $::env(SRA_ECO_HOLD_MARGIN) -verbose
-    report_worst_slack -max
-    report_worst_slack -min
 
-    # Bring the flops that a clock buffer reaches from afar next to its other sinks
-    puts "eco: [eco_pull_clock_sinks $::env(SRA_ECO_CLOCK_REACH)] flops moved to their clock buffer"
+    # Repair hold to a margin wider than the floor
+    # The new route moves hold by a few ps: repaired to the floor alone, run O came out at
+    # +4.1 ps after routing.
+    eco_view hold
+    repair_timing -hold -hold_margin $::env(SRA_ECO_HOLD_REPAIR_MARGIN) -verbose
+    puts [format "eco: sized, worst setup %.1f ps, worst hold %.1f ps" \
+        [expr {[eco_setup_slack] * 1e12}] [expr {[eco_hold_slack] * 1e12}]]
 
-    # Legalise only the new, resized and moved cells: lock the others in place
+    # Legalise only the new and resized cells
     set locked {}
     foreach inst [$::eco_block getInsts] {
         set name [$inst getName]
@@ -118,9 +98,8 @@ proc eco_size_round {} {
     }
     check_placement -verbose
 
-    # Remove the wires of the nets on every new, resized or moved cell, and of every net
-    # whose pins changed
-    set touched [dict create]
+    # Count what changed
+    set touched 0
     set new_cells 0
     set changed_cells 0
     foreach inst [$::eco_block getInsts] {
@@ -129,30 +108,19 @@ proc eco_size_round {} {
             incr new_cells
         } elseif {[dict get $instances $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
             incr changed_cells
-        } else {
-            continue
-        }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} {
-                dict set touched [$net getName] 1
-            }
         }
     }
     foreach net [$::eco_block getNets] {
-        if {[$net isSpecial]} {
-            continue
-        }
         set name [$net getName]
-        if {![dict exists $nets $name] || [dict get $nets $name] ne [eco_net_pins $net]} {
-            dict set touched $name 1
+        if {![$net isSpecial] && (![dict exists $nets $name] || [dict get $nets $name] ne [eco_net_pins $net])} {
+            incr touched
         }
     }
-    puts "eco: added $new_cells cells, resized or moved $changed_cells, changed [dict size $touched] nets"
+    puts "eco: added $new_cells cells, resized or moved $changed_cells, changed $touched nets"
 
-    # Route every signal net again, globally where it changed and in detail everywhere
+    # Route every signal net again
     # The router on this version takes up every net again on a routed database: with only
-    # the touched nets' wires removed, the first pass over run K's layout had 868,000
+    # the touched nets' wires removed, its first pass over run K's layout had 868,000
     # violations, over the old wires of the others.
     global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
     set removed 0
@@ -173,17 +141,16 @@ proc eco_size_round {} {
     }
 }
 
-# First the sizing round, with its new route, where slew, capacitance or hold is
-# violated; then the threshold swaps, which need no routing, where setup is short of the
-# margin. Extraction runs in sessions of its own, on database files, since it drops the
-# router's patches from the wires of the session that runs it.
+# Time the routed design on extracted wires
+# Extraction runs in a session of its own, on a database file, since it drops the router's
+# patches from the wires of the session that runs it.
 eco_read_extracted $::env(RESULTS_DIR)/5_2_route.odb $::env(RESULTS_DIR)/5_3_eco_0.spef \
     $::env(LOG_DIR)/5_3_eco_extract_0.log
 set state [eco_report routed]
 set changed 0
-set far [llength [eco_far_clock_sinks $::env(SRA_ECO_CLOCK_REACH)]]
-puts "eco: $far flops more than $::env(SRA_ECO_CLOCK_REACH) um from their clock buffer"
-if {[dict get $state slew] || [dict get $state cap] || [dict get $state hold] < 0 || $far} {
+
+# Size and route again where slew, capacitance or hold fails
+if {[dict get $state slew] || [dict get $state cap] || [dict get $state hold] < $::env(SRA_ECO_HOLD_MARGIN)} {
     eco_size_round
     orfs_write_db $::env(RESULTS_DIR)/5_3_eco_routed.odb
     eco_read_extracted $::env(RESULTS_DIR)/5_3_eco_routed.odb $::env(RESULTS_DIR)/5_3_eco_1.spef \
@@ -191,8 +158,10 @@ if {[dict get $state slew] || [dict get $state cap] || [dict get $state hold] < 
     set state [eco_report "sized and routed again"]
     set changed 1
 }
+
+# Swap setup paths short of the margin to SLVT, keeping the hold floor
 if {[dict get $state setup] < $::env(SRA_ECO_SETUP_MARGIN)} {
-    if {[eco_swap_vt $::env(SRA_ECO_SETUP_MARGIN)]} {
+    if {[eco_swap_vt $::env(SRA_ECO_SETUP_MARGIN) $::env(SRA_ECO_HOLD_MARGIN)]} {
         set state [eco_report "threshold swapped"]
         set changed 1
     }

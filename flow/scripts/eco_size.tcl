@@ -1,12 +1,42 @@
-# Sizing procedures for the ECO on the routed design
-#
-# A resized cell keeps its nets, so the extracted parasitics stay valid and the slack and
-# slew that these procedures judge by are those of the routed wires.
+# ECO procedures on the routed design
 
 set ::eco_scripts [file dirname [file normalize [info script]]]
 
+# Judge setup as the func mode does and hold as both modes do
+# Sign-off holds scan_en low in func and high in shift. Setup is timed with scan_en low,
+# so that no repair is spent on scan-enable paths that func holds constant. Hold is timed
+# with scan_en free, which times every D and SI path at once, so that shift paths keep
+# their hold repair.
+set ::eco_view ""
+proc eco_view {view} {
+    if {$view eq $::eco_view} {
+        return
+    }
+    if {$view eq "setup"} {
+        set_case_analysis 0 [get_ports scan_en]
+    } elseif {$view eq "hold"} {
+        if {$::eco_view eq "setup"} {
+            unset_case_analysis [get_ports scan_en]
+        }
+    } else {
+        error "eco: unknown view $view"
+    }
+    set ::eco_view $view
+}
+
+proc eco_setup_slack {} {
+    eco_view setup
+    return [sta::worst_slack_cmd max]
+}
+
+proc eco_hold_slack {} {
+    eco_view hold
+    return [sta::worst_slack_cmd min]
+}
+
 # List the pins over their slew limit, with their slack in ps
 proc eco_slew_violators {} {
+    eco_view hold
     sta::redirect_string_begin
     report_check_types -max_slew -violators -digits 3
     set text [sta::redirect_string_end]
@@ -79,8 +109,9 @@ proc eco_stronger {inst} {
 }
 
 # Size up the driver of each pin over its slew limit until the pin passes or no stronger
-# cell is left; a size that worsens the worst setup slack is taken back
-proc eco_size_slew {} {
+# cell is left; a size that worsens the worst setup slack, or takes hold below the margin,
+# is taken back
+proc eco_size_slew {hold_margin} {
     set resized 0
     set unfixed {}
     for {set pass 1} {$pass <= 4} {incr pass} {
@@ -99,11 +130,12 @@ proc eco_size_slew {} {
         }
         set progress 0
         dict for {name driver} $drivers {
-            set setup [sta::worst_slack_cmd max]
+            set setup [eco_setup_slack]
+            set hold [eco_hold_slack]
             set before [[$driver getMaster] getName]
             foreach candidate [eco_stronger $driver] {
                 replace_cell [sta::find_instance $name] $candidate
-                if {[sta::worst_slack_cmd max] < $setup - 1e-12} {
+                if {[eco_setup_slack] < $setup - 1e-12 || [eco_hold_slack] < min($hold_margin, $hold)} {
                     replace_cell [sta::find_instance $name] $before
                     continue
                 }
@@ -128,15 +160,16 @@ proc eco_size_slew {} {
     return $resized
 }
 
-# Swap the cells on failing setup paths from LVT to their SLVT twins
+# Swap the cells on setup paths short of the margin from LVT to their SLVT twins
 # The twins have the same outline, pins and metal, and differ only in the implant layers,
 # so the routed wires and their parasitics stay as they are and no routing follows. A
-# swap that makes the worst hold slack negative, or worse where it was negative already,
-# is taken back.
-proc eco_swap_vt {margin} {
+# swap that takes the worst hold slack below the hold margin, or lower where it was below
+# already, is taken back.
+proc eco_swap_vt {margin hold_margin} {
     set swapped 0
     set reverted 0
     for {set pass 1} {$pass <= 8} {incr pass} {
+        eco_view setup
         set ends [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
             -slack_max $margin]
         if {![llength $ends]} {
@@ -156,7 +189,7 @@ proc eco_swap_vt {margin} {
         }
         set progress 0
         foreach cells $paths {
-            set hold [sta::worst_slack_cmd min]
+            set hold [eco_hold_slack]
             set done {}
             foreach name $cells {
                 set inst [$::eco_block findInst [string map {[ \\[ ] \\]} $name]]
@@ -176,7 +209,7 @@ proc eco_swap_vt {margin} {
             if {![llength $done]} {
                 continue
             }
-            if {[sta::worst_slack_cmd min] < min(0.0, $hold)} {
+            if {[eco_hold_slack] < min($hold_margin, $hold)} {
                 foreach entry $done {
                     lassign $entry name master twin
                     replace_cell [sta::find_instance $name] $master
@@ -196,13 +229,14 @@ proc eco_swap_vt {margin} {
         }
     }
     puts "eco: $swapped cells swapped to SLVT, $reverted swaps taken back for hold"
+    eco_view setup
     return $swapped
 }
 
 # Swap the drivers of pins over their slew limit from LVT to their SLVT twins, which
-# drive harder from the same outline, pins and metal; a swap that makes the worst hold
-# slack negative is taken back
-proc eco_swap_vt_slew {} {
+# drive harder from the same outline, pins and metal; a swap that takes the worst hold
+# slack below the margin is taken back
+proc eco_swap_vt_slew {hold_margin} {
     set swapped 0
     foreach pin [dict keys [eco_slew_violators]] {
         set driver [eco_driver $pin]
@@ -213,9 +247,9 @@ proc eco_swap_vt_slew {} {
         if {![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} twin] || [[ord::get_db] findMaster $twin] eq "NULL"} {
             continue
         }
-        set hold [sta::worst_slack_cmd min]
+        set hold [eco_hold_slack]
         replace_cell [sta::find_instance [$driver getName]] $twin
-        if {[sta::worst_slack_cmd min] < min(0.0, $hold)} {
+        if {[eco_hold_slack] < min($hold_margin, $hold)} {
             replace_cell [sta::find_instance [$driver getName]] $master
             continue
         }
@@ -236,81 +270,9 @@ proc eco_read_extracted {odb spef log} {
     foreach corner $::env(CORNERS) {
         read_spef -corner $corner $spef
     }
+    eco_view hold
     set ::clock_tree_built 1
     read_sdc $::env(SRA_SDC_FILE)
     set_propagated_clock [all_clocks]
-}
-
-# List the flops that a clock tree's buffer reaches over more than limit um (Manhattan,
-# centre to centre), each with the centre of the buffer's other sinks
-# On run M's layout the tree put three FIFO flops of pipe 0 about 100 um from their leaf
-# buffer, with the buffer's other sinks, which left 184 ps of clock slew at them (TT).
-proc eco_far_clock_sinks {limit} {
-    set far {}
-    foreach net [$::eco_block getNets] {
-        if {[$net getSigType] ne "CLOCK"} {
-            continue
-        }
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            }
-        }
-        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-            continue
-        }
-        lassign [eco_center $driver] dx dy
-        set near {}
-        set out {}
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {$inst eq $driver} {
-                continue
-            }
-            lassign [eco_center $inst] x y
-            if {abs($x - $dx) + abs($y - $dy) > $limit && [string match SDF* [[$inst getMaster] getName]]} {
-                lappend out $inst
-            } else {
-                lappend near [list $x $y]
-            }
-        }
-        if {![llength $out] || ![llength $near]} {
-            continue
-        }
-        set sx 0.0
-        set sy 0.0
-        foreach point $near {
-            set sx [expr {$sx + [lindex $point 0]}]
-            set sy [expr {$sy + [lindex $point 1]}]
-        }
-        foreach inst $out {
-            lappend far [list $inst [expr {$sx / [llength $near]}] [expr {$sy / [llength $near]}]]
-        }
-    }
-    return $far
-}
-
-proc eco_center {inst} {
-    set box [$inst getBBox]
-    set dbu [$::eco_block getDbUnitsPerMicron]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-}
-
-# Move those flops to the centre of their clock buffer's other sinks; the legaliser then
-# finds them a place there
-proc eco_pull_clock_sinks {limit} {
-    set dbu [$::eco_block getDbUnitsPerMicron]
-    set moved 0
-    foreach entry [eco_far_clock_sinks $limit] {
-        lassign $entry inst x y
-        lassign [eco_center $inst] ox oy
-        set master [$inst getMaster]
-        $inst setLocation [expr {round(($x * $dbu - [$master getWidth] / 2.0))}] \
-            [expr {round(($y * $dbu - [$master getHeight] / 2.0))}]
-        puts [format "eco: %s moved from %.1f %.1f to %.1f %.1f, next to its clock buffer's other sinks" \
-            [$inst getName] $ox $oy $x $y]
-        incr moved
-    }
-    return $moved
+    set ::eco_view hold
 }
