@@ -57,7 +57,8 @@
       "+test=reset_core +verilator+rand+reset+2 +verilator+seed+7",
       "+test=reset_cfg +verilator+rand+reset+2 +verilator+seed+11",
       "+test=reset_both +verilator+rand+reset+2 +verilator+seed+13",
-      "+test=random +seed=3 +verilator+rand+reset+2 +verilator+seed+3"
+      "+test=random +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=epoch"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1270,6 +1270,38 @@ module sra_stage_tb;
     read_register(EPOCH, data);
   endtask
 
+  // Update one index on every edge from the end of a core reset to the flip
+  // The requests fill every edge from the first one after the reset to the flip. A valid-tag set
+  // lost at the first write to copy B then stays lost, because no other lookup comes between, and
+  // the request six edges after the flip reads copy B from the bank.
+  task automatic reset_to_flip(input int latency);
+    int first_edge;
+    int end_edge;
+    int start_edge;
+    int flip_edge;
+    $display("flip_edge: each index on every edge from a core reset to the flip");
+    for (int index = 0; index < INDICES; index++) begin
+      wait_quiet();
+      first_edge = cfg_edge_after(cycle + 4);
+      end_edge = first_edge + 4;
+      start_edge = end_edge + 2;
+      flip_edge = start_edge + latency - 1;
+      for (int p = 0; p < 4; p++) begin
+        for (int at = end_edge; at <= flip_edge; at++) begin
+          schedule(p, at, index, p % 2, 32'(index + 1));
+        end
+        schedule(p, flip_edge + 6, index, 1, 32'd1);
+      end
+      pulse_core_reset(first_edge, 4);
+      write_transfer(CTRL, FLIP, 4'hF, 0, 0, -1, start_edge);
+      if (last_response != 2'b00 || last_response_edge - 1 != flip_edge) begin
+        fail($sformatf("bench: flip at %0d with response %0d, predicted %0d", last_response_edge - 1,
+                       last_response, flip_edge));
+      end
+    end
+    wait_directed();
+  endtask
+
   // Flip edge cases
   task automatic run_flip_edge();
     int latency;
@@ -1306,6 +1338,7 @@ module sra_stage_tb;
     model_flip(latency, 0, 0, "lookup_ignores_stamp");
     model_flip(latency, 0, 1, "previous_epoch_write_keeps_valid");
     model_flip(latency, -1, 1, "set_wins_over_clear");
+    reset_to_flip(latency);
   endtask
 
   // Scan FIFO with uneven pipes
@@ -2190,6 +2223,58 @@ module sra_stage_tb;
     scan_and_wait(FLIP | SCAN, SCAN_TIMEOUT);
   endtask
 
+  // Count flips past the bit-18 carry of EPOCH
+  // Each FLIP starts eight edges after the one before, the closest clk_cfg spacing that clears
+  // the previous flip's drain, so the run takes about 2.1 million cycles.
+  task automatic run_epoch();
+    localparam int FLIPS = (1 << 18) + 1;
+    logic [31:0] data;
+    int start_edge;
+    int target;
+
+    $display("epoch: %0d flips with no update traffic", FLIPS);
+    watchdog_cycles = 8 * FLIPS + 20000;
+    start_run();
+
+    // Load counters at the bank edges
+    for (int p = 0; p < 4; p++) begin
+      schedule(p, cycle + 4, 0, 1, 32'h1000 + p);
+      schedule(p, cycle + 5, 63, 0, 32'd17);
+      schedule(p, cycle + 6, 64, 2, 32'hFFFF_FFF0);
+      schedule(p, cycle + 7, INDICES - 1, 1, 32'h8000_0000);
+    end
+    wait_directed();
+
+    // Flip and read EPOCH at every carry
+    start_edge = cfg_edge_after(cycle + 3);
+    for (int flips = 1; flips < FLIPS; flips++) begin
+      write_transfer(CTRL, FLIP, 4'hF, 0, 0, -1, start_edge);
+      if (last_response != 2'b00) begin
+        fail($sformatf("FLIP %0d refused", flips));
+      end
+      if ((flips & (flips - 1)) == 0 || flips == FLIPS - 2) begin
+        read_register(EPOCH, data);
+        $display("epoch: EPOCH reads 0x%08h after %0d flips at cycle %0d", data, flips, cycle);
+        if (data != 32'(flips)) begin
+          fail($sformatf("EPOCH reads 0x%08h after %0d flips", data, flips));
+        end
+      end
+      start_edge = start_edge + 8;
+      if (start_edge < cycle + 3) begin
+        start_edge = cfg_edge_after(cycle + 3);
+      end
+    end
+
+    // Flip once more and scan the counters
+    target = packets_closed + 1;
+    write_transfer(CTRL, FLIP | SCAN, 4'hF, 0, 0, -1, start_edge);
+    if (last_response != 2'b00) begin
+      fail("final FLIP with SCAN refused");
+    end
+    expect_register(EPOCH, 32'(FLIPS), '1);
+    wait_packets(target, SCAN_TIMEOUT);
+  endtask
+
   // Select and run a test
   initial begin : run
     string test_name;
@@ -2233,8 +2318,6 @@ module sra_stage_tb;
       request_cycles[p].delete();
     end
     schedule_orders.delete();
-    for (int p = 0; p < 4; p++) begin
-    end
     hot_count = 1;
     hot_percent = 0;
     repeat_percent = 0;
@@ -2282,6 +2365,7 @@ module sra_stage_tb;
       "reset_cfg": run_reset_cfg();
       "reset_both": run_reset_both();
       "random": run_random();
+      "epoch": run_epoch();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
