@@ -29,7 +29,7 @@ latency:
 	python3 scripts/latency_match.py
 
 # Show that the own checks refuse bad inputs
-own-check-faults: flow-check-cases final-check-cases
+own-check-faults: flow-check-cases final-check-cases abstract-check-cases
 	@if python3 scripts/latency_match.py --case tests/cases/latency/corrupt_results.txt; then \
 	    echo "own-check-faults: the corrupted latency results were not refused"; exit 1; \
 	fi
@@ -44,7 +44,7 @@ signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/sra_stage
 
 # Own checks of what signoff doesn't measure
-own-signoff: latency scan-shift xcheck xcheck-netlist final-checks
+own-signoff: latency latency-netlist scan-shift xcheck xcheck-netlist final-checks abstract-check model-check
 	$(FLOW_PROJECT)/scripts/check_kit.sh $(FLOW_KIT) $(FLOW_RESULTS)/1_2_yosys.v
 
 clean:
