@@ -1,29 +1,103 @@
-Integration notes
-=================
+Stateful counter stage: integration notes
+=========================================
 
-These notes are for the top-level team that places the eight stages of the
-packet pipeline. The behaviour at the ports is specified in the interface
-document (Stateful counter stage: interface), and the pins, clocks and
-floorplan in the specification (Stateful counter stage: specification).
+``sra_stage`` is a flat hard macro of 174.96 by 136.08 um on ASAP7, with
+1,852 signal pins on its four edges and its supplies on M9. It runs on two
+clocks, ``clk_core`` at 943 ps and ``clk_cfg`` at twice that period, and holds
+its 24 register files inside. You place eight of them in the packet
+pipeline, each passing the host-DMA completion bus from its west edge to its
+east edge. The behaviour at the ports is given in Stateful counter stage:
+interface, and the design in Stateful counter stage: specification.
+
+The figures quoted below are from run O, the last layout that sign-off
+judged. The views will be rebuilt from the final run, so take exact figures
+from the views themselves.
+
+Views
+-----
+
+``make handoff`` writes every view from a final database into
+``build/handoff``, and ``make views`` copies the three that are neither
+netlist, layout nor parasitics into ``views/`` after checking them. Each
+copied file names its generator on its first line.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - File
+     - Contents
+   * - ``sra_stage.gds``
+     - Layout, with fill
+   * - ``sra_stage.lef``
+     - Abstract: signal pins, supply pins, obstructions (``views/``)
+   * - ``sra_stage_slow.lib``, ``sra_stage_typical.lib``,
+       ``sra_stage_fast.lib``
+     - Timing models at SS, TT and FF (``views/``)
+   * - ``sra_stage_pins.csv``
+     - Side, layer and position of every pin and supply shape (``views/``)
+   * - ``sra_stage.v``
+     - Final netlist, without taps and fill
+   * - ``sra_stage_slow.spef``, ``sra_stage_typical.spef``,
+       ``sra_stage_fast.spef``
+     - Parasitics, identical at every corner (see Parasitics)
+   * - ``sra_stage_func.sdc``, ``sra_stage_shift.sdc``
+     - The block's constraints in each mode, as sign-off reads them
+
+The constraints name the block's own registers as reference pins, so they
+apply only to flat timing of the block, not to your top level.
 
 Clocks
 ------
 
 Drive ``clk_cfg`` from ``clk_core`` through a divide-by-two register outside
 the block, so that every rising edge of ``clk_cfg`` coincides with a rising
-edge of ``clk_core``. The block has no synchronizer between the two domains,
-and its paths between them are timed as synchronous. Keep the arrival
-difference between the ``clk_core`` and ``clk_cfg`` pins within 25 ps at
-every corner. The block's constraints time the crossings with ``clk_cfg``
-25 ps early and 25 ps late, and the timing model of the block does not expose
-those internal paths, so top-level timing can't find a larger difference.
+edge of ``clk_core``. The block has no synchronizer between the two clocks,
+and every path between them is timed as synchronous.
+
+The arrivals at the ``clk_core`` and ``clk_cfg`` pins must stay within 25 ps
+of each other at every corner. The block's constraints add those 25 ps to the
+uncertainty of every path between the two clocks (55 ps for setup and 33 ps
+for hold, against 30 and 8 ps within a clock). The timing models contain no
+internal path, so your timing can't find a larger difference. Check it on
+your clock tree report.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 16 16 16
+
+   * - Clock pin
+     - Period
+     - Capacitance at SS
+     - Latency at SS
+     - Latency at TT
+     - Latency at FF
+   * - ``clk_core``
+     - 943 ps
+     - 11.5 fF
+     - 192 to 272 ps
+     - 152 to 209 ps
+     - 125 to 174 ps
+   * - ``clk_cfg``
+     - 1,886 ps
+     - 5.9 fF
+     - 89 to 121 ps
+     - 70 to 90 ps
+     - 59 to 73 ps
+
+The latency runs from the pin to the block's clock sinks, as run O's models
+give it. The trees of the two clocks are balanced apart, and the difference
+between their latencies is the block's own and part of its sign-off. In
+``shift`` both clocks run at 10 ns.
 
 Resets
 ------
 
 Both resets are synchronous and active low. Hold ``rst_core_n`` low for at
 least four ``clk_core`` edges and ``rst_cfg_n`` for at least two ``clk_cfg``
-edges. You can reset either domain alone.
+edges. You can assert either reset alone, at any time, or both together.
+``rst_core_n`` is timed on ``clk_core`` and ``rst_cfg_n`` on ``clk_cfg``,
+each with a budget of 375 ps outside the block.
 
 The snapshot receiver (the telemetry DMA) must be reset by ``rst_core_n``
 too, and must drop a packet that is open when the reset comes. A core reset
@@ -31,59 +105,277 @@ ends an open packet without ``snap_tlast`` and withdraws a beat that may be
 waiting for ``snap_tready``, which AXI4-Stream allows only during the
 receiver's own reset.
 
-The pass-through registers have no reset and keep passing the neighbor's
-completions while the stage is in reset.
+``rst_cfg_n`` reaches five outputs through logic alone: ``cfg_awready``,
+``cfg_wready``, ``cfg_arready``, ``cfg_bvalid`` and ``cfg_rvalid`` are low
+while it is low. The models carry these paths as combinational arcs (154 to
+230 ps at SS with 10 fF).
+
+The pass-through registers have no reset and keep passing the neighboring
+stage's completions while the stage is in reset.
 
 Pins
 ----
 
+Signal pins are on M4 and M6 at the west and east edges and on M5 and M7 at
+the north and south edges. The pin order file gives every pin's side, layer,
+and position along its edge from the west or south end.
+
 .. list-table::
    :header-rows: 1
-   :widths: 14 86
+   :widths: 10 14 76
 
    * - Side
+     - Layers
      - Pins
    * - North
-     - ``upd<p>_*`` and ``rsp<p>_*``, grouped by pipe, pipes 0 to 3 from west
-       to east
+     - M5, M7
+     - ``upd<p>_*`` and ``rsp<p>_*``, 432 pins grouped by pipe, pipes 0 to 3
+       from west to east
    * - West
-     - ``dma_in_*``
+     - M4, M6
+     - ``dma_in_*``, 577 pins
    * - East
-     - ``dma_out_*``
+     - M4, M6
+     - ``dma_out_*``, 577 pins, each at the height and on the layer of the
+       same bit of ``dma_in_*``
    * - South
-     - ``snap_*``, ``cfg_*``, ``clk_core``, ``clk_cfg``, ``rst_core_n``,
-       ``rst_cfg_n``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
-
-Signals use M1 to M7, and M8 and M9 carry power only. The block's supply pins
-are on M9.
+     - M5, M7
+     - ``cfg_*`` on the west half and ``snap_*`` on the east half. In the
+       middle, on M5: ``clk_core``, ``clk_cfg``, ``rst_core_n``,
+       ``rst_cfg_n`` and ``scan_en``. ``scan_in[k]`` and ``scan_out[k]`` are
+       spread along the edge in chain order. 266 pins.
 
 Port budgets
 ------------
 
-Every budget counts from the mean clock arrival at the block's registers.
-Inputs are driven by ``BUFx4_ASAP7_75t_L`` and outputs see 10 fF.
+The block was signed off against the budgets below. Each is the delay
+outside the block, counted from the mean clock arrival at the block's
+registers, with every input driven by ``BUFx4_ASAP7_75t_L`` and every output
+loaded with 10 fF. Every minimum delay is 0 ps. The limits and the driver and
+load are the specification's.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 20 50
+   :widths: 30 16 18 18 18
 
    * - Ports
      - Clock
-     - Delay outside the block in ``func``
+     - Input
+     - Output
+     - Left inside
    * - ``upd<p>_*``, ``rsp<p>_*``
      - ``clk_core``
-     - 375 ps in, 375 ps out
+     - 375 ps
+     - 375 ps
+     - 538 ps
    * - ``dma_in_*``, ``dma_out_*``
      - ``clk_core``
-     - 515 ps in, 470 ps out
+     - 515 ps
+     - 470 ps
+     - 398 ps, 443 ps
    * - ``snap_*``
      - ``clk_core``
-     - 425 ps in and out
+     - 425 ps
+     - 425 ps
+     - 488 ps
    * - ``cfg_*``
      - ``clk_cfg``
-     - 945 ps in and out
-   * - resets and scan
+     - 945 ps
+     - 945 ps
+     - 911 ps
+   * - ``rst_cfg_n``
+     - ``clk_cfg``
+     - 375 ps
+     -
+     -
+   * - ``rst_core_n``, ``scan_en``, ``scan_in*``, ``scan_out*``
      - ``clk_core``
      - 375 ps
+     - 375 ps
+     -
 
-In ``shift`` every port has 4 ns at 100 MHz.
+The time left inside is the period less the budget and 30 ps of setup
+uncertainty. In ``shift`` every port has 4 ns of the 10 ns period.
+
+In run O the mean arrival of ``clk_core`` was 247 ps at SS, 187 ps at TT and
+154 ps at FF, and that of ``clk_cfg`` 116, 88 and 71 ps. These include the
+delay of the ``BUFx4_ASAP7_75t_L`` that drives each clock pin in the block's
+constraints, about 24 ps on ``clk_core`` at SS. Your timing uses the models,
+whose arcs count from the clock pins, so you need these arrivals only to
+compare with the budgets.
+
+Pass-through
+------------
+
+``dma_out_data``, ``dma_out_side`` and ``dma_out_valid`` equal
+``dma_in_data``, ``dma_in_side`` and ``dma_in_valid`` as sampled two
+``clk_core`` edges earlier. Stage 1 stands in a 6 um column along the west
+edge, by the ``dma_in_*`` pins, and stage 2 in a column along the east edge,
+by the ``dma_out_*`` pins. Bit *i* of both buses is at one height on one
+layer, so stages that abut line their buses up with no routing between them.
+
+Between two stages the budgets leave 72 ps. The upstream stage's output is at
+its pin 443 ps after its mean clock arrival, and the downstream stage accepts
+it up to 515 ps after its own. The wire and the difference between the two
+stages' clock arrivals must fit in those 72 ps. For hold, the downstream
+stage's mean arrival may be at most 8 ps later than the upstream stage's, plus
+the delay of the wire between them.
+
+Timing models
+-------------
+
+Each model is written at one corner, in a session of its own, from the
+block's ``func`` constraints without the input driver and the output load.
+``scan_en`` is left free, so that the scan ports keep their arcs. A model
+holds, for every port, the setup and hold of each input against its clock
+pin, the clock-to-output of each output as a table over its load, the five
+combinational arcs from ``rst_cfg_n``, and the latency range of each clock
+pin. The clock-to-output tables hold the block's own arrival and slew at the
+pin, so the wire inside the block from the output buffer to the pin is in
+them.
+
+The figures below are the worst of each group in run O's models. Setup and
+hold count from the rising edge at the clock pin, and a negative setup means
+that the data may arrive after that edge. Clock-to-output is at 10 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - Ports
+     - Setup SS
+     - Hold SS
+     - Output SS
+     - Setup FF
+     - Hold FF
+     - Output FF
+   * - ``upd<p>_*``
+     - -52.8 ps
+     - 186.0 ps
+     -
+     - -56.4 ps
+     - 119.7 ps
+     -
+   * - ``rsp<p>_*``
+     -
+     -
+     - 433.3 ps
+     -
+     -
+     - 257.5 ps
+   * - ``dma_in_*``
+     - 20.9 ps
+     - 182.7 ps
+     -
+     - -0.6 ps
+     - 113.5 ps
+     -
+   * - ``dma_out_*``
+     -
+     -
+     - 629.4 ps
+     -
+     -
+     - 391.5 ps
+   * - ``snap_*``
+     - 166.4 ps
+     - 156.1 ps
+     - 443.8 ps
+     - 107.4 ps
+     - 104.3 ps
+     - 259.6 ps
+   * - ``cfg_*``
+     - 398.0 ps
+     - 45.6 ps
+     - 303.3 ps
+     - 208.0 ps
+     - 37.0 ps
+     - 171.5 ps
+   * - ``rst_core_n``, ``rst_cfg_n``
+     - 465.1 ps
+     - 172.6 ps
+     -
+     - 242.3 ps
+     - 108.9 ps
+     -
+   * - ``scan_*``
+     - 241.3 ps
+     - 187.8 ps
+     - 486.7 ps
+     - 187.6 ps
+     - 112.6 ps
+     - 285.3 ps
+
+The models leave out the following, and you must cover each in your own
+timing:
+
+* The block's 5% derates. Your derates on the block's instance must stand in
+  for them. With those derates, flat timing of run O lies above its models by
+  5 to 32 ps at SS and 3 to 21 ps at FF, depending on the group and the
+  check.
+* Clock uncertainty. Apply your own, as for any cell.
+* The paths inside the block, in particular those between ``clk_core`` and
+  ``clk_cfg``. The 25 ps limit between the two clock pins is therefore a rule
+  that you must check yourself (see Clocks).
+* The earliest clock-to-output. Each clock-to-output is the latest arrival,
+  so hold at your receivers of the block's outputs is judged with it. In run
+  O the earliest output at sign-off came up to 45 ps (``cfg_*``) and 23 to
+  35 ps (other groups) before the model's figure at FF. Keep that much hold
+  margin at those receivers, or time them with the netlist and SPEF.
+* Slew at the inputs and the clock pins. Setup and hold are single values,
+  found with an ideal edge at the pins.
+
+At FF the hold of ``upd2_op[1]`` into R1 was met by 7.0 ps at run O's
+sign-off, with the ``BUFx4_ASAP7_75t_L`` of the block's constraints driving
+the pin. With an ideal edge at the pins it misses by 0.8 ps against the
+budget's minimum delay of 0 ps. The model's hold arc gives the requirement at
+the pin, so time hold at the update inputs with your real drivers.
+
+``make model-check`` compares the slow and fast models with flat timing of
+the same database at SS and FF, port by port, and fails on any arc that
+differs by more than 1 ps or 1% of the flat figure. The flat timing reads the
+SPEF and the ``func`` constraints as sign-off does, with the input driver left
+out and the derates taken off, as they are in the models. The two then differ
+only by the interpolation of the load tables and by rounding, which stay well
+under 1 ps. The faults that the check is there to find move the arcs by 20 ps
+or more (the driver or the load counted into the arcs, or a fast model with
+slow delays). In run O the largest difference was 0.5 ps. ``scan_en`` is
+held low in ``func``, so its arcs are not compared.
+
+Power
+-----
+
+The block's supply pins are ``VDD`` and ``VSS``, each 16 vertical straps on
+M9, 1.6 um wide at a pitch of 10.8 um, over the core from y = 2.15 to
+133.93 um. The abstract also gives the 12 horizontal M8 straps of each net,
+1.6 um wide, as shapes of the same pins, so that you keep your M8 off them or
+connect to them. M8 and M9 carry power only. Signals use M1 to M7, which the
+abstract obstructs over the whole block.
+
+The specification allows a static IR drop of 2% of the supply inside the
+block, on ``VDD`` and on ``VSS``, measured from ideal supplies at the M9
+pins. Your grid must deliver the supply to those pins within the rest of the
+chip's budget. In run O the block drew 237 mW at TT under the bench's
+sustained workload and dropped 1.22% (8.5 mV) on ``VDD`` and 1.34% (9.4 mV)
+on ``VSS``. The register files' 200 mW of that comes only from their view,
+so both figures are estimates.
+
+Register files
+--------------
+
+The 24 ``fakeregfile_64x64`` register files have a typical view only. The
+block's sign-off times them with that view at every corner, with derates of
+10% instead of 5%. No path from an input or to an output passes through a
+register file, so the timing models don't rest on that view. The block's
+internal timing does, through the read cycle (218 ps of output delay) and the
+macros' input pins, and so do the power and IR drop above. Those figures are
+estimates.
+
+Parasitics
+----------
+
+The kit has one set of RC rules, so the slow, typical and fast SPEF files
+are identical apart from their date, and so was the extraction at every
+corner of run O's sign-off (108.6 pF of wire). Use any of them at every
+corner. The spread between your slow and fast timing of the block's wires
+comes from the cells alone, and the block's wires get no corner of their own.

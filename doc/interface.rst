@@ -9,7 +9,6 @@ a ``FLIP`` command, and read the snapshot out on the snapshot stream with a
 ``SCAN`` command. Commands and settings arrive on an AXI4-Lite slave on
 ``clk_cfg``. A 577-bit bus from the host DMA passes through the block.
 
-This document gives everything that is seen at the ports and registers.
 Cycle numbers count ``clk_core`` cycles, and edge *n* is the rising edge of
 ``clk_core`` that begins cycle *n*. An input is sampled at the edge that ends
 the cycle in which it is on the port.
@@ -168,9 +167,9 @@ A command that is accepted is performed at the ``clk_core`` edge one cycle
 before the edge at which ``cfg_bvalid`` rises for its write. Call the edge at
 which ``cfg_bvalid`` rises *B*. For a ``FLIP``:
 
-* a request sampled at edge *B* - 1 or earlier belongs to the closing epoch,
-  and its update is in the snapshot;
-* a request sampled at edge *B* or later belongs to the new epoch, and its
+* A request sampled at edge *B* - 1 or earlier belongs to the closing epoch,
+  and its update is in the snapshot.
+* A request sampled at edge *B* or later belongs to the new epoch, and its
   update is not in the snapshot.
 
 A request in flight across the flip never reaches the frozen snapshot after
@@ -317,7 +316,7 @@ new snapshot.
    * - ``SCAN``
      - a scan is busy, or a packet is open
    * - ``ABORT``
-     - never; with no scan running it does nothing
+     - Never. With no scan running it does nothing.
 
 A ``CTRL`` write with no command bit set gets OKAY and does nothing.
 

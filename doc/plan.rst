@@ -10,9 +10,8 @@ on-chip variation. Its memories are 24 two-port ``fakeregfile_64x64`` macros.
 The memory release that withdrew the 128x64 two-port macro forced the
 rebanking described below, at the same depth, width and latency as before.
 
-The behaviour at the ports and registers is specified in the interface
-document (Stateful counter stage: interface). This document describes how the
-stage is built, and derives its sizes and margins.
+The behaviour at the ports and registers is specified in Stateful counter
+stage: interface.
 
 Units
 -----
@@ -233,8 +232,8 @@ Protocol models
 ---------------
 
 Two Murphi models check the command crossing and one update pipe cycle by
-cycle (see ``formal/README.rst``). They settled the following points, which
-the RTL follows:
+cycle (see Protocol models). They settled the following points, which the
+RTL follows:
 
 * The request, or the ``clk_cfg`` side's own SLVERR, is raised at the
   ``clk_cfg`` edge at which the later of the write address and the write data

@@ -2,24 +2,23 @@ Stateful counter stage: rebank plan
 ===================================
 
 Each of the four update pipes of ``sra_stage`` keeps two copies of its 192
-counters of 64 bits. The pre-release block held each copy in one two-port
-``fakeregfile_128x64`` macro. The memory release withdrew that macro, so
-every copy is now split into banks of the two-port ``fakeregfile_64x64``
+counters of 64 bits. Before the memory release, each copy was to be held in
+one two-port ``fakeregfile_128x64`` macro. The release withdrew that macro,
+so every copy is now split into banks of the two-port ``fakeregfile_64x64``
 register file. The banks keep the depth (every index of the copy), the width
-(64 bits) and the latency (six cycles from request to response) of the block
+(64 bits) and the latency (six cycles from request to response) of the plan
 before the release. At 192 indices a copy takes three banks, so a pipe has
 six and the stage has 24.
 
-The ports, their timing budgets and the register map are unchanged. This
-plan tells you where each index is stored and how the bank select fits into
-the pipeline, so that you can relate the macro instances in the netlist and
-the layout to the counters they hold.
+The ports, their timing budgets and the register map are unchanged. You can
+use the tables below to relate the macro instances in the netlist and the
+layout to the counters that they hold.
 
 Banks and indices
 -----------------
 
-Bank *k* of a copy holds the indices 64\ *k* to 64\ *k* + 63, at the
-address ``index[5:0]``. The bank is chosen by ``index[7:6]``.
+Bank *k* of a copy holds the indices 64\ *k* to 64\ *k* + 63 at the address
+``index[5:0]``, and ``index[7:6]`` chooses the bank.
 
 .. list-table::
    :header-rows: 1
@@ -103,12 +102,12 @@ is placed. Which copy is live for an index is held in the tag flops, not in
 the bank numbering (see Stateful counter stage: specification, section Epoch
 tags).
 
-Bank select in the pipeline
----------------------------
+Bank select in the read cycle
+-----------------------------
 
 Edge *n* is the rising edge of ``clk_core`` that begins cycle *n*, and the
-request is on the port in cycle 0. The bank select added by the rebanking
-sits in the macro read cycle, so no stage is added.
+request is on the port in cycle 0. The bank select that the rebanking adds
+sits in the macro read cycle, between edges 3 and 4, so no stage is added.
 
 .. list-table::
    :header-rows: 1
@@ -136,11 +135,53 @@ sits in the macro read cycle, so no stage is added.
        writes, at the address ``index[5:0]``. The write masks are tied to all
        ones.
 
-The response is on the port in cycle 6, as before the release, and the
-latency match against the reference model shows it (``make latency``). The
-register file's output delay comes from its typical-only view, so the
-block's timing models carry it with a 10% derate, and figures that rest on
-it are estimates.
+Latency
+-------
+
+The six-cycle latency is kept because the bank select shares the macro read
+cycle with the copy select instead of taking a register stage of its own.
+The select is an OR of the six banks' words, each gated by its registered
+enable, so it adds only a few gate levels to that cycle. The write goes to
+one bank at edge 6, where the single macro was written, and the forwarding
+from R4, R5 and R6 covers the three writes that a read can miss, whichever
+bank they go to.
+
+The latency match replays a sustained workload of 9,400 cycles on the stage
+and compares every response, register access and snapshot beat with the
+reference model (``scripts/latency_match.py``). Both views below match, cycle
+for cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 30 22
+
+   * - View
+     - Command
+     - Result
+     - Run time
+   * - RTL
+     - ``make latency``
+     - 33,397 responses, 30 writes, 24 reads, 3 packets, 737 beats,
+       0 differences
+     - 6 s
+   * - Final netlist of run O (``6_final.v``)
+     - ``make latency-netlist``
+     - 33,397 responses, 30 writes, 24 reads, 3 packets, 737 beats,
+       0 differences
+     - 160 s
+
+The RTL was run at its frozen state, and the netlist is run O's final one,
+with the scan chains in and ``scan_en`` held low.
+``make latency-netlist`` takes the netlist of ``build/flow`` unless you set
+``LATENCY_NETLIST``. It runs Icarus Verilog on the kit's cell models with
+their timing sections dropped, because those sections declare signals after
+their first use and drive them twice, which Icarus Verilog refuses. The
+simulation has no delays, so it shows the function and latency of the
+netlist, not its timing.
+
+The register file's output delay comes from its typical-only view, so
+sign-off times it with a 10% derate, and figures that rest on it are
+estimates.
 
 Withdrawn macro
 ---------------
