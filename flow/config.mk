@@ -86,6 +86,10 @@ export SRA_ECO_SETUP_MARGIN ?= 5
 export SRA_ECO_HOLD_MARGIN ?= 5
 export SRA_ECO_HOLD_REPAIR_MARGIN ?= 10
 
+# Slew that the ECO sizes to, 15% under the cells' limit of 320 ps (ps)
+export SRA_ECO_SLEW_TARGET ?= 272
+export SRA_ECO_SLEW_LIMIT ?= 320
+
 # Finishing
 export GDS_ALLOW_EMPTY = fake.*
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/final_prepare.tcl

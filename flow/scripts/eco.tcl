@@ -1,6 +1,6 @@
 # ECO on the routed design
 
-foreach name {SRA_ECO_SETUP_MARGIN SRA_ECO_HOLD_MARGIN SRA_ECO_HOLD_REPAIR_MARGIN SRA_SDC_FILE RCX_RULES CORNERS
+foreach name {SRA_ECO_SETUP_MARGIN SRA_ECO_HOLD_MARGIN SRA_ECO_HOLD_REPAIR_MARGIN SRA_ECO_SLEW_TARGET SRA_ECO_SLEW_LIMIT SRA_SDC_FILE RCX_RULES CORNERS
               DONT_USE_CELLS RESULTS_DIR REPORTS_DIR LOG_DIR} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         error "eco: $name is not set"
@@ -66,8 +66,14 @@ proc eco_size_round {} {
     # with signal 11 in GlobalRouter::addDirtyNet without them).
     global_route -start_incremental
     set_dont_use $::env(DONT_USE_CELLS)
-    set resized [eco_size_slew $::env(SRA_ECO_HOLD_MARGIN)]
-    puts "eco: sized $resized drivers for slew"
+
+    # Size to a slew under the cells' limit
+    # The new route lengthens some nets: in run P it took 50 scan-enable pins of the
+    # pass-through's west stage from under the limit to 336 ps.
+    set_max_transition $::env(SRA_ECO_SLEW_TARGET) [current_design]
+    set resized [eco_size_slew]
+    puts "eco: sized $resized drivers for a slew of $::env(SRA_ECO_SLEW_TARGET) ps"
+    set_max_transition $::env(SRA_ECO_SLEW_LIMIT) [current_design]
     eco_view setup
     repair_timing -setup -sequence "sizeup,swap" -setup_margin $::env(SRA_ECO_SETUP_MARGIN) \
         -repair_tns 100 -verbose

@@ -109,9 +109,9 @@ proc eco_stronger {inst} {
 }
 
 # Size up the driver of each pin over its slew limit until the pin passes or no stronger
-# cell is left; a size that worsens the worst setup slack, or takes hold below the margin,
-# is taken back
-proc eco_size_slew {hold_margin} {
+# cell is left; a size that worsens the worst setup slack is taken back, and the hold
+# repair that follows restores the hold margin
+proc eco_size_slew {} {
     set resized 0
     set unfixed {}
     for {set pass 1} {$pass <= 4} {incr pass} {
@@ -131,11 +131,10 @@ proc eco_size_slew {hold_margin} {
         set progress 0
         dict for {name driver} $drivers {
             set setup [eco_setup_slack]
-            set hold [eco_hold_slack]
             set before [[$driver getMaster] getName]
             foreach candidate [eco_stronger $driver] {
                 replace_cell [sta::find_instance $name] $candidate
-                if {[eco_setup_slack] < $setup - 1e-12 || [eco_hold_slack] < min($hold_margin, $hold)} {
+                if {[eco_setup_slack] < $setup - 1e-12} {
                     replace_cell [sta::find_instance $name] $before
                     continue
                 }
@@ -196,8 +195,9 @@ proc eco_swap_vt {margin hold_margin} {
                 if {$inst eq "NULL"} {
                     error "eco: no instance $name"
                 }
+                # Leave flops and latches: a faster flop takes hold from its scan path
                 set master [[$inst getMaster] getName]
-                if {![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} twin]} {
+                if {[regexp {^(SDF|DFF|DHL|DLL|ICG)} $master] || ![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} twin]} {
                     continue
                 }
                 if {[[ord::get_db] findMaster $twin] eq "NULL"} {
