@@ -57,13 +57,19 @@ proc eco_slew_violators {} {
 proc eco_driver {pin_name} {
     # The database keeps the backslashes of escaped names, which the timing reports drop
     set iterm [$::eco_block findITerm [string map {[ \\[ ] \\]} $pin_name]]
-    if {$iterm eq "NULL"} {
-        error "eco: no pin $pin_name"
-    }
-    if {[$iterm isOutputSignal]} {
+    if {$iterm ne "NULL" && [$iterm isOutputSignal]} {
         return [$iterm getInst]
     }
-    set net [$iterm getNet]
+    if {$iterm ne "NULL"} {
+        set net [$iterm getNet]
+    } else {
+        # An output port is driven by the cell on its net
+        set bterm [$::eco_block findBTerm $pin_name]
+        if {$bterm eq "NULL"} {
+            error "eco: no pin or port $pin_name"
+        }
+        set net [$bterm getNet]
+    }
     foreach driver [$net getITerms] {
         if {[$driver isOutputSignal]} {
             return [$driver getInst]
