@@ -89,6 +89,7 @@ export SRA_ECO_HOLD_REPAIR_MARGIN ?= 10
 # Slew that the ECO sizes to, 15% under the cells' limit of 320 ps (ps)
 export SRA_ECO_SLEW_TARGET ?= 272
 export SRA_ECO_SLEW_LIMIT ?= 320
+export SRA_ECO_SPLIT_BUFFER ?= BUFx8_ASAP7_75t_L
 
 # Finishing
 export GDS_ALLOW_EMPTY = fake.*

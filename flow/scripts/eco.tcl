@@ -1,6 +1,6 @@
 # ECO on the routed design
 
-foreach name {SRA_ECO_SETUP_MARGIN SRA_ECO_HOLD_MARGIN SRA_ECO_HOLD_REPAIR_MARGIN SRA_ECO_SLEW_TARGET SRA_ECO_SLEW_LIMIT SRA_SDC_FILE RCX_RULES CORNERS
+foreach name {SRA_ECO_SETUP_MARGIN SRA_ECO_HOLD_MARGIN SRA_ECO_HOLD_REPAIR_MARGIN SRA_ECO_SLEW_TARGET SRA_ECO_SLEW_LIMIT SRA_ECO_SPLIT_BUFFER SRA_SDC_FILE RCX_RULES CORNERS
               DONT_USE_CELLS RESULTS_DIR REPORTS_DIR LOG_DIR} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         error "eco: $name is not set"
@@ -73,6 +73,7 @@ proc eco_size_round {} {
     set_max_transition $::env(SRA_ECO_SLEW_TARGET) [current_design]
     set resized [eco_size_slew]
     puts "eco: sized $resized drivers for a slew of $::env(SRA_ECO_SLEW_TARGET) ps"
+    puts "eco: [eco_split_slew $::env(SRA_ECO_SPLIT_BUFFER)] nets split for slew"
     set_max_transition $::env(SRA_ECO_SLEW_LIMIT) [current_design]
     eco_view setup
     repair_timing -setup -sequence "sizeup,swap" -setup_margin $::env(SRA_ECO_SETUP_MARGIN) \

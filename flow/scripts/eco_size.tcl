@@ -165,6 +165,75 @@ proc eco_size_slew {} {
     return $resized
 }
 
+# Split the nets whose pins stay over the slew limit after sizing: a buffer near the far
+# half of the loads takes them over; a split that worsens the worst setup slack is taken back
+# A long wire, not a weak driver, keeps these pins over the limit (run P: the scan enable
+# of 86 pass-through flops on one BUFx10).
+proc eco_split_slew {buffer_cell} {
+    set nets [dict create]
+    foreach pin [dict keys [eco_slew_violators]] {
+        set driver [eco_driver $pin]
+        if {$driver eq ""} {
+            continue
+        }
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                dict set nets [[$iterm getNet] getName] $driver
+            }
+        }
+    }
+    set split 0
+    set index 0
+    dict for {net_name driver} $nets {
+        set net [$::eco_block findNet $net_name]
+        if {[llength [$net getBTerms]]} {
+            continue
+        }
+        lassign [eco_center $driver] dx dy
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm getInst] eq $driver || [$iterm isOutputSignal]} {
+                continue
+            }
+            lassign [eco_center [$iterm getInst]] x y
+            lappend loads [list [expr {abs($x - $dx) + abs($y - $dy)}] $x $y $iterm]
+        }
+        if {![llength $loads]} {
+            continue
+        }
+
+        # Take the far half of the loads, or the one load from halfway
+        set loads [lsort -real -decreasing -index 0 $loads]
+        set far [lrange $loads 0 [expr {max(0, [llength $loads] / 2 - 1)}]]
+        set pins {}
+        set sx 0.0
+        set sy 0.0
+        foreach load $far {
+            lassign $load distance x y iterm
+            set sx [expr {$sx + $x / [llength $far]}]
+            set sy [expr {$sy + $y / [llength $far]}]
+            lappend pins [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        }
+        if {[llength $loads] == 1} {
+            set sx [expr {($sx + $dx) / 2.0}]
+            set sy [expr {($sy + $dy) / 2.0}]
+        }
+        set setup [eco_setup_slack]
+        set name "eco_split_$index"
+        incr index
+        insert_buffer -net [sta::find_net $net_name] -load_pins $pins -buffer_cell $buffer_cell \
+            -location [list $sx $sy] -buffer_name $name -net_name "${name}_net"
+        if {[eco_setup_slack] < $setup - 1e-12} {
+            remove_buffers [list $name]
+            continue
+        }
+        puts [format "eco: %s takes %d of %d loads of %s at %.1f %.1f for slew" $name [llength $far] \
+            [llength $loads] $net_name $sx $sy]
+        incr split
+    }
+    return $split
+}
+
 # Swap the cells on setup paths short of the margin from LVT to their SLVT twins
 # The twins have the same outline, pins and metal, and differ only in the implant layers,
 # so the routed wires and their parasitics stay as they are and no routing follows. A
@@ -194,13 +263,12 @@ proc eco_swap_vt {margin hold_margin} {
         }
         set progress 0
         foreach cells $paths {
-            set hold [eco_hold_slack]
-            set done {}
             foreach name $cells {
                 set inst [$::eco_block findInst [string map {[ \\[ ] \\]} $name]]
                 if {$inst eq "NULL"} {
                     error "eco: no instance $name"
                 }
+
                 # Leave flops and latches: a faster flop takes hold from its scan path
                 set master [[$inst getMaster] getName]
                 if {[regexp {^(SDF|DFF|DHL|DLL|ICG)} $master] || ![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} twin]} {
@@ -209,26 +277,19 @@ proc eco_swap_vt {margin hold_margin} {
                 if {[[ord::get_db] findMaster $twin] eq "NULL"} {
                     continue
                 }
+
+                # Swap one cell at a time, so that a cell on a short path stays alone
+                set hold [eco_hold_slack]
                 replace_cell [sta::find_instance [$inst getName]] $twin
-                lappend done [list [$inst getName] $master $twin]
-            }
-            if {![llength $done]} {
-                continue
-            }
-            if {[eco_hold_slack] < min($hold_margin, $hold)} {
-                foreach entry $done {
-                    lassign $entry name master twin
-                    replace_cell [sta::find_instance $name] $master
+                if {[eco_hold_slack] < min($hold_margin * 1e-12, $hold)} {
+                    replace_cell [sta::find_instance [$inst getName]] $master
+                    incr reverted
+                    continue
                 }
-                incr reverted [llength $done]
-                continue
+                puts "eco: [$inst getName] $master -> $twin for setup"
+                incr swapped
+                incr progress
             }
-            foreach entry $done {
-                lassign $entry name master twin
-                puts "eco: $name $master -> $twin for setup"
-            }
-            incr swapped [llength $done]
-            incr progress
         }
         if {!$progress} {
             break
@@ -255,7 +316,7 @@ proc eco_swap_vt_slew {hold_margin} {
         }
         set hold [eco_hold_slack]
         replace_cell [sta::find_instance [$driver getName]] $twin
-        if {[eco_hold_slack] < min($hold_margin, $hold)} {
+        if {[eco_hold_slack] < min($hold_margin * 1e-12, $hold)} {
             replace_cell [sta::find_instance [$driver getName]] $master
             continue
         }
@@ -281,4 +342,11 @@ proc eco_read_extracted {odb spef log} {
     read_sdc $::env(SRA_SDC_FILE)
     set_propagated_clock [all_clocks]
     set ::eco_view hold
+}
+
+# Find an instance's centre in um
+proc eco_center {inst} {
+    set box [$inst getBBox]
+    set dbu [$::eco_block getDbUnitsPerMicron]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
