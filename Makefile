@@ -7,9 +7,10 @@ SIGNOFF_THREADS ?= 8
 
 .PHONY: test function coverage early early-only latency own-check-faults signoff signoff-run own-signoff clean
 
-# Bench, lock and mutants
+# Bench, lock, mutants and coverage
+# The goals wait for the whole sign-off, since the die-area goal needs the layout.
 test:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench,mutants,coverage,goals --out $(SIGNOFF_OUT)/test
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/test
 
 # Bench alone, for quick work
 function:
