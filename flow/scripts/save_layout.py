@@ -27,21 +27,23 @@ view = lay.LayoutView()
 index = view.load_layout(def_file, options, False)
 layout = view.cellview(index).layout()
 
-# Draw each standard cell and macro as its outline only
+# Draw each logic cell and macro as its outline only
+# Fill, decap and tap cells are left out, so that the placement density shows the floorplan.
 top = layout.top_cell()
 cells = layout.layer(db.LayerInfo(100, 0, "CELLS"))
 macros = layout.layer(db.LayerInfo(101, 0, "MACROS"))
 for instance in top.each_inst():
+    if instance.cell.name.startswith(("FILLER", "DECAP", "TAPCELL")):
+        continue
     target = macros if instance.cell.name.startswith("fakeregfile") else cells
     top.shapes(target).insert(instance.bbox())
 top.clear_insts()
 
-# Draw the cells, the macros, the top straps and the pins, and on request the signal wires
+# Draw the cells, the macros and the pins, and on request the signal wires and the top straps
 # Supply wires are read on datatype 5, apart from the signal wires on datatype 0.
 styles = [
     ("CELLS", 0, 0x7080b0, 0x7080b0, 0),
     ("MACROS", 0, 0x202020, 0xc8a060, 0),
-    ("M9", 5, 0x3050a0, 0x3050a0, 3),
     ("M4.PIN", 2, 0xd02020, 0xd02020, 0),
     ("M5.PIN", 2, 0xd02020, 0xd02020, 0),
     ("M6.PIN", 2, 0xd02020, 0xd02020, 0),
@@ -55,6 +57,7 @@ if wires:
         ("M5", 0, 0x50a0d0, 0x50a0d0, 1),
         ("M6", 0, 0xd09050, 0xd09050, 1),
         ("M7", 0, 0xd05080, 0xd05080, 1),
+        ("M9", 5, 0x3050a0, 0x3050a0, 3),
     ]
 view.clear_layers()
 for name, datatype, frame, fill, dither in styles:
