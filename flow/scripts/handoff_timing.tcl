@@ -78,24 +78,28 @@ close $source
 file delete $model.part
 
 # List the output arcs and the loads of their tables
+# The load axis follows each output's driver, so the arcs can have different axes.
 set arcs {}
-set loads ""
+set loads {}
+set arc ""
 foreach line $lines {
     if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
         set related ""
+        set arc ""
     } elseif {[regexp {^\s*related_pin\s*:\s*"([^"]+)"} $line -> related]} {
-    } elseif {[regexp {^\s*timing_type\s*:\s*(rising_edge|combinational)\s*;} $line -> type]} {
-        lappend arcs [list $pin $related $type]
-    } elseif {[regexp {^\s*index_1\("([^"]+)"\)} $line -> index]} {
-        set index [lmap value [split $index ,] {string trim $value}]
-        if {$loads eq ""} {
-            set loads $index
-        } elseif {$index ne $loads} {
-            error "handoff_timing: the model's tables have more than one load axis"
+    } elseif {[regexp {^\s*timing_type\s*:\s*(\S+)\s*;} $line -> type]} {
+        set arc [expr {$type in {rising_edge combinational} ? [list $pin $related $type] : ""}]
+        if {$arc ne ""} {
+            lappend arcs $arc
         }
+    } elseif {[regexp {^\s*index_1\("([^"]+)"\)} $line -> index] && $arc ne ""} {
+        lappend loads {*}[lmap value [split $index ,] {string trim $value}]
+    } elseif {[regexp {^\s*index_2\(} $line] && $arc ne ""} {
+        error "handoff_timing: output arc $arc has a table of two axes"
     }
 }
 set arcs [lsort -unique $arcs]
+set loads [lsort -real -unique $loads]
 
 # Time every output at the pin, at one load
 # The clock pins switch at their edge with no source latency, so a clock-to-output is the
@@ -167,10 +171,12 @@ foreach line $lines {
     } elseif {[regexp {^\s*timing_type\s*:\s*(\S+)\s*;} $line -> type]} {
         set arc [expr {$type in {rising_edge combinational} ? [list $pin $related $type] : ""}]
     } elseif {[regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> table]} {
+    } elseif {[regexp {^\s*index_1\("([^"]+)"\)} $line -> index]} {
+        set axis [lmap value [split $index ,] {string trim $value}]
     } elseif {[regexp {^(\s*)values\("} $line -> indent] && $arc ne "" && $table ne ""} {
         set edge [expr {$table in {cell_rise rise_transition} ? "rise" : "fall"}]
         set column [expr {[string match cell_* $table] ? 0 : 1}]
-        set values [lmap load $loads {format %.5f [lindex [dict get $timed $load [list {*}$arc $edge]] $column]}]
+        set values [lmap load $axis {format %.5f [lindex [dict get $timed [lsearch -inline -real $loads $load] [list {*}$arc $edge]] $column]}]
         set line "${indent}values(\"[join $values ,]\");"
         set table ""
         incr replaced
