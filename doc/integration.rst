@@ -9,9 +9,9 @@ pipeline, each passing the host-DMA completion bus from its west edge to its
 east edge. The behaviour at the ports is given in Stateful counter stage:
 interface, and the design in Stateful counter stage: specification.
 
-The figures quoted below are from run O, the last layout that sign-off
-judged. The views will be rebuilt from the final run, so take exact figures
-from the views themselves.
+The figures quoted below are from run O, the layout on which this guide was
+written. The signed-off layout is run Q's, and the views are rebuilt with each
+run, so take exact figures from the views themselves.
 
 Views
 -----

@@ -167,15 +167,38 @@ placed design. A record of each run that decided something follows the table.
      - 48,507 placed cells
      - 55.3%
 
+   * - P clean checkout
+     - 192
+     - GDS (``make signoff``)
+     - 0 (+4.4)
+     - 0
+     - +8.6 / 0
+     - 0
+     - 0
+     - 48,882 placed cells
+     - 55.5%
+
+   * - Q clean checkout
+     - 192
+     - GDS (``make signoff``), SIGNOFF PASS
+     - 0 (+8.2)
+     - 0
+     - +5.1 / 0
+     - 0
+     - 0
+     - 48,681 placed cells
+     - 55.3%
+
 A WNS of 0 means that no endpoint fails, and the worst slack is given in
 parentheses. The utilization counts cells with taps and macros over the core.
 Runs D used a provisional three-bank outline of 191.1 by 147.0 um, runs G to K
 the outline derived at 50% starting utilization from an earlier netlist
-(168.48 by 129.60 um), and runs M to O the one derived from the frozen
-netlist (170.64 by 131.76 um). Runs I to O are timed by sign-off on the
-extracted layout; run M is the whole ``make signoff`` from a clean checkout,
-and runs N and O restart it at the ECO stage (``signoff_third``,
-``signoff_fourth``). DRC counts the kit deck's findings.
+(168.48 by 129.60 um), and runs M to Q the one derived from the frozen
+netlist (170.64 by 131.76 um). Runs I to Q are timed by sign-off on the
+extracted layout. Runs M, P and Q are whole ``make signoff`` runs from clean
+checkouts, and runs N and O restart run M at the ECO stage
+(``signoff_third``, ``signoff_fourth``, ``signoff_fifth``). DRC counts the
+kit deck's findings.
 
 .. toctree::
 
@@ -189,3 +212,4 @@ and runs N and O restart it at the ECO stage (``signoff_third``,
    eco_k
    signoff_third
    signoff_fourth
+   signoff_fifth
