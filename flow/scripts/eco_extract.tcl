@@ -1,8 +1,8 @@
 # Extraction in a session of its own
-#
-# extract_parasitics drops the router's patches from the wires in memory, so a session
-# that extracts must not write the database. The ECO steps run this script on a database
-# file and read the SPEF that it writes.
+
+# Check the inputs
+# extract_parasitics drops the router's patches from the wires in memory, so this session
+# never writes the database.
 foreach name {ECO_EXTRACT_ODB ECO_EXTRACT_SPEF RCX_RULES} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         error "eco_extract: $name is not set"

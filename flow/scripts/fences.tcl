@@ -32,7 +32,12 @@ proc port_flops {block pattern direction} {
             }
         }
     }
-    return [lsort -unique $flops]
+    # Sort by name: a handle's text follows the heap address, which changes from run to run
+    set named {}
+    foreach inst $flops {
+        dict set named [$inst getName] $inst
+    }
+    return [lmap name [lsort [dict keys $named]] {dict get $named $name}]
 }
 
 # Fence a set of flops into a column of the core
