@@ -4,6 +4,8 @@ SHELL := /bin/bash
 SIGNOFF_CONFIG := signoff/sra_stage.toml
 SIGNOFF_OUT := build/signoff
 SIGNOFF_THREADS ?= 8
+# Extra flags of the whole sign-off, such as --release or --record
+SIGNOFF_FLAGS ?=
 
 .PHONY: test function coverage early early-only latency own-check-faults signoff signoff-run own-signoff clean
 
@@ -42,7 +44,7 @@ signoff: final
 	$(MAKE) --no-print-directory -k signoff-run own-signoff
 
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/sra_stage
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/sra_stage
 
 # Own checks of what signoff doesn't measure
 own-signoff: latency latency-netlist scan-shift xcheck xcheck-netlist final-checks abstract-check model-check

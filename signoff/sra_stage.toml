@@ -45,3 +45,16 @@ reason = "the slave answers only OKAY (00) and SLVERR (10), so bit 0 of each res
 what = "unread_input"
 names = ["cfg_awaddr[0]", "cfg_awaddr[1]", "cfg_araddr[0]", "cfg_araddr[1]"]
 reason = "every register is a 32-bit word, and the register map ignores the byte address bits"
+
+# Views that the top level takes, held equal to the ones that make handoff builds
+[[rebuilt]]
+committed = "views/sra_stage.lef"
+built = "build/handoff/sra_stage.lef"
+
+[[rebuilt]]
+committed = "views/sra_stage_*.lib"
+built = "build/handoff/sra_stage_*.lib"
+
+[[rebuilt]]
+committed = "views/sra_stage_pins.csv"
+built = "build/handoff/sra_stage_pins.csv"
