@@ -9,9 +9,9 @@ pipeline, each passing the host-DMA completion bus from its west edge to its
 east edge. The behaviour at the ports is given in Stateful counter stage:
 interface, and the design in Stateful counter stage: specification.
 
-The figures quoted below are from run O, the layout on which this guide was
-written. The signed-off layout is run Q's, and the views are rebuilt with each
-run, so take exact figures from the views themselves.
+The figures quoted below are from run R, the layout of release 1.0, whose
+views are committed in ``views/``, unless a paragraph names run O, an earlier
+layout of the same RTL. Take exact figures from the views themselves.
 
 Views
 -----
@@ -74,18 +74,18 @@ your clock tree report.
      - Latency at FF
    * - ``clk_core``
      - 943 ps
-     - 11.5 fF
-     - 192 to 272 ps
-     - 152 to 209 ps
-     - 125 to 174 ps
+     - 12.0 fF
+     - 201 to 294 ps
+     - 153 to 228 ps
+     - 125 to 189 ps
    * - ``clk_cfg``
      - 1,886 ps
-     - 5.9 fF
-     - 89 to 121 ps
-     - 70 to 90 ps
-     - 59 to 73 ps
+     - 5.8 fF
+     - 103 to 121 ps
+     - 78 to 90 ps
+     - 64 to 73 ps
 
-The latency runs from the pin to the block's clock sinks, as run O's models
+The latency runs from the pin to the block's clock sinks, as run R's models
 give it. The trees of the two clocks are balanced apart, and the difference
 between their latencies is the block's own and part of its sign-off. In
 ``shift`` both clocks run at 10 ns.
@@ -107,8 +107,8 @@ receiver's own reset.
 
 ``rst_cfg_n`` reaches five outputs through logic alone: ``cfg_awready``,
 ``cfg_wready``, ``cfg_arready``, ``cfg_bvalid`` and ``cfg_rvalid`` are low
-while it is low. The models carry these paths as combinational arcs (154 to
-230 ps at SS with 10 fF).
+while it is low. The models carry these paths as combinational arcs (155 to
+225 ps at SS with 10 fF, run R).
 
 The pass-through registers have no reset and keep passing the neighboring
 stage's completions while the stage is in reset.
@@ -197,10 +197,10 @@ load are the specification's.
 The time left inside is the period less the budget and 30 ps of setup
 uncertainty. In ``shift`` every port has 4 ns of the 10 ns period.
 
-In run O the mean arrival of ``clk_core`` was 247 ps at SS, 187 ps at TT and
-154 ps at FF, and that of ``clk_cfg`` 116, 88 and 71 ps. These include the
-delay of the ``BUFx4_ASAP7_75t_L`` that drives each clock pin in the block's
-constraints, about 24 ps on ``clk_core`` at SS. Your timing uses the models,
+In run R the mean arrival of ``clk_core`` at its port registers was 264 ps
+at SS, 199 ps at TT and 163 ps at FF, and that of ``clk_cfg`` 125, 93 and
+74 ps. These include the delay of the ``BUFx4_ASAP7_75t_L`` that drives each
+clock pin in the block's constraints, about 24 ps on ``clk_core`` at SS. Your timing uses the models,
 whose arcs count from the clock pins, so you need these arrivals only to
 compare with the budgets.
 
@@ -234,7 +234,7 @@ pin. The clock-to-output tables hold the block's own arrival and slew at the
 pin, so the wire inside the block from the output buffer to the pin is in
 them.
 
-The figures below are the worst of each group in run O's models. Setup and
+The figures below are the worst of each group in run R's models. Setup and
 hold count from the rising edge at the clock pin, and a negative setup means
 that the data may arrive after that edge. Clock-to-output is at 10 fF.
 
@@ -250,68 +250,68 @@ that the data may arrive after that edge. Clock-to-output is at 10 fF.
      - Hold FF
      - Output FF
    * - ``upd<p>_*``
-     - -52.8 ps
-     - 186.0 ps
+     - -75.4 ps
+     - 195.1 ps
      -
-     - -56.4 ps
-     - 119.7 ps
+     - -65.9 ps
+     - 121.5 ps
      -
    * - ``rsp<p>_*``
      -
      -
-     - 433.3 ps
+     - 449.0 ps
      -
      -
-     - 257.5 ps
+     - 262.8 ps
    * - ``dma_in_*``
-     - 20.9 ps
-     - 182.7 ps
+     - -22.2 ps
+     - 201.4 ps
      -
-     - -0.6 ps
-     - 113.5 ps
+     - -36.6 ps
+     - 124.5 ps
      -
    * - ``dma_out_*``
      -
      -
-     - 629.4 ps
+     - 612.4 ps
      -
      -
-     - 391.5 ps
+     - 363.5 ps
    * - ``snap_*``
-     - 166.4 ps
-     - 156.1 ps
-     - 443.8 ps
-     - 107.4 ps
-     - 104.3 ps
-     - 259.6 ps
+     - 168.1 ps
+     - 172.3 ps
+     - 479.6 ps
+     - 115.6 ps
+     - 114.4 ps
+     - 285.6 ps
    * - ``cfg_*``
-     - 398.0 ps
-     - 45.6 ps
-     - 303.3 ps
-     - 208.0 ps
-     - 37.0 ps
-     - 171.5 ps
+     - 397.1 ps
+     - 53.2 ps
+     - 311.7 ps
+     - 198.2 ps
+     - 39.8 ps
+     - 173.8 ps
    * - ``rst_core_n``, ``rst_cfg_n``
-     - 465.1 ps
-     - 172.6 ps
+     - 452.1 ps
+     - 169.4 ps
      -
-     - 242.3 ps
-     - 108.9 ps
+     - 235.6 ps
+     - 113.4 ps
      -
    * - ``scan_*``
-     - 241.3 ps
-     - 187.8 ps
-     - 486.7 ps
-     - 187.6 ps
-     - 112.6 ps
-     - 285.3 ps
+     - 247.0 ps
+     - 186.9 ps
+     - 536.4 ps
+     - 194.7 ps
+     - 114.2 ps
+     - 311.9 ps
 
 The models leave out the following, and you must cover each in your own
 timing:
 
 * The block's 5% derates. Your derates on the block's instance must stand in
-  for them. With those derates, flat timing of run O lies above its models by
-  5 to 32 ps at SS and 3 to 21 ps at FF, depending on the group and the
+  for them. With those derates, flat timing of run R lies above its models by
+  6 to 32 ps at SS and 4 to 20 ps at FF, depending on the group and the
   check.
 * Clock uncertainty. Apply your own, as for any cell.
 * The paths inside the block, in particular those between ``clk_core`` and
@@ -319,8 +319,8 @@ timing:
   that you must check yourself (see Clocks).
 * The earliest clock-to-output. Each clock-to-output is the latest arrival,
   so hold at your receivers of the block's outputs is judged with it. In run
-  O the earliest output at sign-off came up to 45 ps (``cfg_*``) and 23 to
-  35 ps (other groups) before the model's figure at FF. Keep that much hold
+  R the earliest output at sign-off came up to 45 ps (``cfg_*``) and 23 to
+  34 ps (other groups) before the model's figure at FF. Keep that much hold
   margin at those receivers, or time them with the netlist and SPEF.
 * Slew at the inputs and the clock pins. Setup and hold are single values,
   found with an ideal edge at the pins.
@@ -339,7 +339,8 @@ out and the derates taken off, as they are in the models. The two then differ
 only by the interpolation of the load tables and by rounding, which stay well
 under 1 ps. The faults that the check is there to find move the arcs by 20 ps
 or more (the driver or the load counted into the arcs, or a fast model with
-slow delays). In run O the largest difference was 0.5 ps. ``scan_en`` is
+slow delays). In run R the largest difference was 0.45 ps
+(``dma_out_data[202]`` at SS). ``scan_en`` is
 held low in ``func``, so its arcs are not compared.
 
 Power
@@ -355,7 +356,7 @@ abstract obstructs over the whole block.
 The specification allows a static IR drop of 2% of the supply inside the
 block, on ``VDD`` and on ``VSS``, measured from ideal supplies at the M9
 pins. Your grid must deliver the supply to those pins within the rest of the
-chip's budget. In run O the block drew 237 mW at TT under the bench's
+chip's budget. In run R the block drew 237.2 mW at TT under the bench's
 sustained workload and dropped 1.22% (8.5 mV) on ``VDD`` and 1.34% (9.4 mV)
 on ``VSS``. The register files' 200 mW of that comes only from their view,
 so both figures are estimates.
@@ -376,6 +377,6 @@ Parasitics
 
 The kit has one set of RC rules, so the slow, typical and fast SPEF files
 are identical apart from their date, and so was the extraction at every
-corner of run O's sign-off (108.6 pF of wire). Use any of them at every
+corner of run R's sign-off (109.3 pF of wire). Use any of them at every
 corner. The spread between your slow and fast timing of the block's wires
 comes from the cells alone, and the block's wires get no corner of their own.

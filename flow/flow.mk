@@ -71,7 +71,8 @@ route: global-route
 final: route
 	$(ORFS) finish
 
-# Timing, port register skew and clock slew of the routed design at each corner, and its picture
+# Timing, port register skew and clock slew of the routed design at each corner, and its pictures
+# final.png draws the signal wires, final_floorplan.png the cells and macros without fill.
 FLOW_EXCERPTS = $(FLOW_WORK)/excerpts
 final-report:
 	mkdir -p $(FLOW_EXCERPTS)
@@ -82,6 +83,7 @@ final-report:
 	    grep '^report_final:' $(FLOW_EXCERPTS)/final_$$corner.txt; \
 	done
 	$(PYTHON_EXE) $(FLOW_DIR)/scripts/save_layout.py $(FLOW_KIT) $(FLOW_RESULTS)/6_final.def $(FLOW_WORK)/final.png wires
+	$(PYTHON_EXE) $(FLOW_DIR)/scripts/save_layout.py $(FLOW_KIT) $(FLOW_RESULTS)/6_final.def $(FLOW_WORK)/final_floorplan.png
 
 # CI: through global placement, with the flow's own checks
 flow-check: floorplan
