@@ -10,8 +10,8 @@ east edge. The behaviour at the ports is given in Stateful counter stage:
 interface, and the design in Stateful counter stage: specification.
 
 The figures quoted below are from run R, the layout of release 1.0, whose
-views are committed in ``views/``, unless a paragraph names run O, an earlier
-layout of the same RTL. Take exact figures from the views themselves.
+views are committed in ``views/``. Run O is an earlier layout of the same
+RTL. Take exact figures from the views themselves.
 
 Views
 -----
@@ -325,11 +325,14 @@ timing:
 * Slew at the inputs and the clock pins. Setup and hold are single values,
   found with an ideal edge at the pins.
 
-At FF the hold of ``upd2_op[1]`` into R1 was met by 7.0 ps at run O's
-sign-off, with the ``BUFx4_ASAP7_75t_L`` of the block's constraints driving
-the pin. With an ideal edge at the pins it misses by 0.8 ps against the
-budget's minimum delay of 0 ps. The model's hold arc gives the requirement at
-the pin, so time hold at the update inputs with your real drivers.
+Hold at the update inputs has only a few ps at FF. In run R the worst was
++11.0 ps (``upd0_operand[24]`` into R1) with the ``BUFx4_ASAP7_75t_L`` of the
+block's constraints driving the pins, and +4.9 ps (``upd2_op[0]``) with an
+ideal edge at the clock and data pins, against the budget's minimum delay of
+0 ps (flat timing of the final database with the ``func`` constraints, with
+and without ``set_driving_cell``). In run O, an earlier layout, the ideal
+edge missed by 0.8 ps. The model's hold arc gives the requirement at the pin,
+so time hold at the update inputs with your real drivers.
 
 ``make model-check`` compares the slow and fast models with flat timing of
 the same database at SS and FF, port by port, and fails on any arc that

@@ -164,13 +164,13 @@ for cycle.
      - 33,397 responses, 30 writes, 24 reads, 3 packets, 737 beats,
        0 differences
      - 6 s
-   * - Final netlist of run O (``6_final.v``)
+   * - Final netlist of run T, the release run (``6_final.v``)
      - ``make latency-netlist``
      - 33,397 responses, 30 writes, 24 reads, 3 packets, 737 beats,
        0 differences
-     - 160 s
+     - 148 s
 
-The RTL was run at its frozen state, and the netlist is run O's final one,
+The RTL was run at its frozen state, and the netlist is run T's final one,
 with the scan chains in and ``scan_en`` held low.
 ``make latency-netlist`` takes the netlist of ``build/flow`` unless you set
 ``LATENCY_NETLIST``. It runs Icarus Verilog on the kit's cell models with

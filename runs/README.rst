@@ -189,16 +189,50 @@ placed design. A record of each run that decided something follows the table.
      - 48,681 placed cells
      - 55.3%
 
+   * - R clean checkout
+     - 192
+     - GDS (``make signoff``), SIGNOFF PASS
+     - 0 (+7.3)
+     - 0
+     - +5.5 / 0
+     - 0
+     - 0
+     - 49,177 placed cells
+     - 55.6%
+
+   * - S clean checkout, twin of R
+     - 192
+     - GDS (``make signoff``), SIGNOFF PASS
+     - 0 (+7.3)
+     - 0
+     - +5.5 / 0
+     - 0
+     - 0
+     - 49,177 placed cells
+     - 55.6%
+
+   * - T release run
+     - 192
+     - GDS (``make signoff``), SIGNOFF PASS with ``--release``
+     - 0 (+7.3)
+     - 0
+     - +5.5 / 0
+     - 0
+     - 0
+     - 49,177 placed cells
+     - 55.6%
+
 A WNS of 0 means that no endpoint fails, and the worst slack is given in
 parentheses. The utilization counts cells with taps and macros over the core.
 Runs D used a provisional three-bank outline of 191.1 by 147.0 um, runs G to K
 the outline derived at 50% starting utilization from an earlier netlist
-(168.48 by 129.60 um), and runs M to Q the one derived from the frozen
-netlist (170.64 by 131.76 um). Runs I to Q are timed by sign-off on the
-extracted layout. Runs M, P and Q are whole ``make signoff`` runs from clean
-checkouts, and runs N and O restart run M at the ECO stage
-(``signoff_third``, ``signoff_fourth``, ``signoff_fifth``). DRC counts the
-kit deck's findings.
+(168.48 by 129.60 um), and runs M to T the one derived from the frozen
+netlist (170.64 by 131.76 um). Runs I to T are timed by sign-off on the
+extracted layout. Runs M, P, Q, R, S and T are whole ``make signoff`` runs
+from clean checkouts, and runs N and O restart run M at the ECO stage
+(``signoff_third``, ``signoff_fourth``, ``signoff_fifth``). Runs R and S
+ran one commit side by side and gave equal layouts, and run T is the release
+run (``release``). DRC counts the kit deck's findings.
 
 .. toctree::
 
@@ -213,3 +247,4 @@ kit deck's findings.
    signoff_third
    signoff_fourth
    signoff_fifth
+   release
