@@ -281,12 +281,20 @@ Responses are OKAY (``2'b00``) or SLVERR (``2'b10``).
      - R
      - Bits 15:0 ``INDICES`` (192), bits 19:16 pipes (4), bits 23:20 latency
        in cycles (6), bits 27:24 snapshot buffer depth per pipe (4)
+   * - 0x18
+     - ``SCAN_PROGRESS``
+     - R
+     - Added in release 1.1. Byte *p* (bits 8\ *p*\ +7 to 8\ *p*) is the
+       number of scan reads issued to pipe *p*'s frozen copy since the last
+       ``SCAN`` was performed, 0 to ``INDICES`` (192). See Scan progress.
 
-An access to an offset from 0x18 to 0xFC gets SLVERR, and a read returns
-zero. A write to ``STATUS``, ``EPOCH`` or ``CONFIG`` gets SLVERR and changes
-nothing. ``cfg_wstrb`` selects the bytes that a write changes. A ``CTRL`` or
-``ERRORS`` write acts only on byte 0, so with ``cfg_wstrb[0]`` low it does
-nothing and gets OKAY, unless the core is in reset (see Resets).
+An access to an offset from 0x1C to 0xFC gets SLVERR, and a read returns
+zero. In release 1.0, offset 0x18 is unmapped in the same way. A write to
+``STATUS``, ``EPOCH``, ``CONFIG`` or ``SCAN_PROGRESS`` gets SLVERR with any
+``cfg_wstrb`` and changes nothing. ``cfg_wstrb`` selects the bytes that a
+write changes. A ``CTRL`` or ``ERRORS`` write acts only on byte 0, so with
+``cfg_wstrb[0]`` low it does nothing and gets OKAY, unless the core is in
+reset (see Resets).
 
 The ``ERRORS`` bits are sticky. An event sets its bit, and only a write of
 one to the bit clears it. If an event comes in the same cycle as the clear,
@@ -294,6 +302,68 @@ the bit stays set. ``ERRORS.refused`` sets only for a ``CTRL`` write refused
 under the rules below, at the edge at which it would have been performed, and
 ``ERRORS.aborted`` at the edge at which the ``ABORT`` is performed. A SLVERR
 for an unmapped offset or a read-only register sets no bit.
+
+Scan progress
+~~~~~~~~~~~~~
+
+``SCAN_PROGRESS`` lets software tell a stalled scan from a slow one. Each
+byte counts the scan reads issued to its pipe's frozen copy since the last
+``SCAN`` was performed. A pipe's scan reads are made only in cycles in which
+its ``upd<p>_valid`` is low (see Updates), so a pipe whose upstream leaves no
+idle cycle gets no scan read, and its byte stops. The other bytes then stop
+at most 4 above it, because a pipe's snapshot buffer (4 entries, see
+``CONFIG``) empties only when every pipe has delivered the same index.
+
+* If ``upd<p>_valid`` is low in cycle *n*, a scan read of pipe *p* can be
+  issued at edge *n* + 2, and it counts at that edge. A read counts when it
+  is issued, even if an ``ABORT`` later discards it. A request with an
+  out-of-range index takes the cycle like any other.
+* While a scan runs, each byte is at least the number of indices whose first
+  beat has been presented, and at most that number plus 4. Any two bytes
+  differ by at most 4. A byte counts reads, not beats, so a byte of 192 does
+  not show that the packet was completed. ``ERRORS.aborted`` shows an abort.
+* A ``SCAN`` clears all four bytes at the edge at which it is performed
+  (*B* - 1). A ``SCAN`` that is refused clears nothing, and a ``FLIP`` does
+  not change the register.
+* Each byte stops at ``INDICES`` when the scan has read every index of its
+  pipe, and holds that value after the scan ends, until the next ``SCAN`` is
+  performed or a core reset.
+* An ``ABORT`` stops the scan reads from the edge at which it is performed
+  (*B* - 1). A read issued at that edge still counts. From then on each byte
+  holds its value until the next ``SCAN`` or a core reset. An ``ABORT``
+  written with a ``FLIP`` or a ``SCAN`` while a scan is busy is refused, so
+  only an ``ABORT`` written alone stops a scan.
+* A core reset clears all four bytes. The register reads zero at every edge
+  that samples ``rst_core_n`` low, the first one included, and counts from
+  zero after the reset. A ``clk_cfg`` reset does not change it.
+
+A read accepted at ``clk_cfg`` edge *E* returns the count as it stands after
+``clk_core`` edge *E* - 1. It includes every read issued up to edge *E* - 1
+and none issued at *E*. No read can be accepted at the edge at which a
+command is performed, because that edge (*B* - 1) is never a ``clk_cfg``
+edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Read accepted at
+     - Returns
+   * - edge *B* of a ``SCAN`` write
+     - Zero for every pipe. The count was cleared at *B* - 1, and a read
+       issued at *B* counts after the edge.
+   * - edges *B* to *B* + 6 of a write of ``FLIP`` and ``SCAN`` together
+     - Zero for every pipe. The flip's drain holds the reads off, and the
+       first one can be issued at *B* + 6.
+   * - edge *B* of an ``ABORT`` written alone that stops a scan
+     - The final count, which includes a read issued at *B* - 1. Every later
+       read returns the same until the next ``SCAN`` or core reset.
+   * - an edge that samples ``rst_core_n`` low, the first one included
+     - Zero
+   * - the first edge that samples ``rst_core_n`` high after a reset, if it
+       is a ``clk_cfg`` edge
+     - Zero. The reset cleared the count, and no ``SCAN`` can be performed
+       before the second ``clk_core`` edge after this one.
 
 Commands
 ~~~~~~~~
@@ -376,7 +446,10 @@ before.
        open packet ends without ``snap_tlast``.
      - No effect
    * - AXI4-Lite
-     - Reads are served. ``STATUS.core_in_reset`` is high. A ``CTRL`` or
+     - Reads are served. ``STATUS.core_in_reset`` reads one at every edge
+       that samples ``rst_core_n`` low and at the first edge that samples it
+       high.
+       ``SCAN_PROGRESS`` reads zero. A ``CTRL`` or
        ``ERRORS`` write gets SLVERR and does nothing, and so does one whose
        response comes in the first ``clk_core`` cycle after the reset.
        ``ERRORS.refused`` does not set for these.
