@@ -234,6 +234,14 @@ pin. The clock-to-output tables hold the block's own arrival and slew at the
 pin, so the wire inside the block from the output buffer to the pin is in
 them.
 
+Every output arc comes twice: the latest arrival, and a copy with the
+earliest arrival and slew, marked ``mode(arrival, "early")`` under the
+cell's ``mode_definition(arrival)``. With no mode set, your timer keeps both
+arcs, so setup at your receivers uses the later and hold the earlier, and no
+hold check at your top level is more optimistic than flat timing of the
+block. Leave the mode unset. The early arcs came in with the views re-issued
+for release 1.0 (see the release notes), and the layout did not change.
+
 The figures below are the worst of each group in run R's models. Setup and
 hold count from the rising edge at the clock pin, and a negative setup means
 that the data may arrive after that edge. Clock-to-output is at 10 fF.
@@ -317,11 +325,11 @@ timing:
 * The paths inside the block, in particular those between ``clk_core`` and
   ``clk_cfg``. The 25 ps limit between the two clock pins is therefore a rule
   that you must check yourself (see Clocks).
-* The earliest clock-to-output. Each clock-to-output is the latest arrival,
-  so hold at your receivers of the block's outputs is judged with it. In run
-  R the earliest output at sign-off came up to 45 ps (``cfg_*``) and 23 to
-  34 ps (other groups) before the model's figure at FF. Keep that much hold
-  margin at those receivers, or time them with the netlist and SPEF.
+* The early derate on the block's outputs. The early arcs hold flat timing
+  without derates, so with the block's own 5% early derate the earliest
+  output at sign-off came up to 29.7 ps (SS) and 17.3 ps (FF) before the
+  early clock-to-output in run R's layout, and up to 9.8 ps and 5.3 ps before
+  an early combinational arc. Your early derate must cover that.
 * Slew at the inputs and the clock pins. Setup and hold are single values,
   found with an ideal edge at the pins.
 
@@ -342,9 +350,13 @@ out and the derates taken off, as they are in the models. The two then differ
 only by the interpolation of the load tables and by rounding, which stay well
 under 1 ps. The faults that the check is there to find move the arcs by 20 ps
 or more (the driver or the load counted into the arcs, or a fast model with
-slow delays). In run R the largest difference was 0.45 ps
-(``dma_out_data[202]`` at SS). ``scan_en`` is
-held low in ``func``, so its arcs are not compared.
+slow delays). It compares the early arcs with flat timing's earliest
+arrivals in the same way. On run R's layout with the re-issued views, the
+largest difference was 0.45 ps on a late arc (``dma_out_data[202]`` at SS)
+and 0.35 ps on an early one (``dma_out_data[78]`` at SS). ``scan_en`` is
+held low in ``func``, so its arcs are not compared. Propagate your clocks
+when you time the block: with an ideal clock, a clock-to-output lacks the
+block's clock latency (90 ps of ``clk_cfg`` at TT).
 
 Power
 -----

@@ -125,12 +125,31 @@ model-check-flat-%:
 	    $(HANDOFF_OPENROAD) $(HANDOFF_PROJECT)/scripts/port_timing.tcl 2>&1 \
 	    | tee $(MODEL_CHECK_DIR)/flat_$*.log | grep --line-buffered -E '^(port_timing|worst slack|\[ERROR|Error)'
 
-# A model with one arc scaled, and a missing model, must both fail
+# A model with one arc scaled, with one early clock-to-output or combinational arc made late
+# or removed, and a missing model must all fail
 model-check-cases: model-check-flat-SS
 	python3 $(CASES_DIR)/model_arc_scaled.py $(HANDOFF_DIR)/sra_stage_slow.lib $(MODEL_CHECK_DIR)/arc_scaled.lib
 	@python3 $(HANDOFF_PROJECT)/scripts/check_models.py --corner SS $(MODEL_CHECK_DIR)/arc_scaled.lib $(MODEL_CHECK_DIR)/flat_SS.tsv; \
 	status=$$?; if [ $$status -ne 1 ]; then echo "model-check-cases: the scaled arc was not refused (exit $$status)"; exit 1; fi
 	@echo "model-check-cases: the scaled arc refused"
+	python3 $(CASES_DIR)/model_arc_scaled.py --early $(HANDOFF_DIR)/sra_stage_slow.lib $(MODEL_CHECK_DIR)/early_arc_scaled.lib
+	@python3 $(HANDOFF_PROJECT)/scripts/check_models.py --corner SS $(MODEL_CHECK_DIR)/early_arc_scaled.lib $(MODEL_CHECK_DIR)/flat_SS.tsv; \
+	status=$$?; if [ $$status -ne 1 ]; then echo "model-check-cases: the early arc made late was not refused (exit $$status)"; exit 1; fi
+	@echo "model-check-cases: the early arc made late refused"
+	python3 $(CASES_DIR)/model_arc_scaled.py --early --remove $(HANDOFF_DIR)/sra_stage_slow.lib $(MODEL_CHECK_DIR)/early_arc_removed.lib
+	@python3 $(HANDOFF_PROJECT)/scripts/check_models.py --corner SS $(MODEL_CHECK_DIR)/early_arc_removed.lib $(MODEL_CHECK_DIR)/flat_SS.tsv; \
+	status=$$?; if [ $$status -ne 1 ]; then echo "model-check-cases: the removed early arc was not refused (exit $$status)"; exit 1; fi
+	@echo "model-check-cases: the removed early arc refused"
+	python3 $(CASES_DIR)/model_arc_scaled.py --early --kind combinational --pin cfg_awready \
+	    $(HANDOFF_DIR)/sra_stage_slow.lib $(MODEL_CHECK_DIR)/early_combinational_scaled.lib
+	@python3 $(HANDOFF_PROJECT)/scripts/check_models.py --corner SS $(MODEL_CHECK_DIR)/early_combinational_scaled.lib $(MODEL_CHECK_DIR)/flat_SS.tsv; \
+	status=$$?; if [ $$status -ne 1 ]; then echo "model-check-cases: the early combinational arc made late was not refused (exit $$status)"; exit 1; fi
+	@echo "model-check-cases: the early combinational arc made late refused"
+	python3 $(CASES_DIR)/model_arc_scaled.py --early --remove --kind combinational --pin cfg_awready \
+	    $(HANDOFF_DIR)/sra_stage_slow.lib $(MODEL_CHECK_DIR)/early_combinational_removed.lib
+	@python3 $(HANDOFF_PROJECT)/scripts/check_models.py --corner SS $(MODEL_CHECK_DIR)/early_combinational_removed.lib $(MODEL_CHECK_DIR)/flat_SS.tsv; \
+	status=$$?; if [ $$status -ne 1 ]; then echo "model-check-cases: the removed early combinational arc was not refused (exit $$status)"; exit 1; fi
+	@echo "model-check-cases: the removed early combinational arc refused"
 	@python3 $(HANDOFF_PROJECT)/scripts/check_models.py --corner SS $(MODEL_CHECK_DIR)/missing.lib $(MODEL_CHECK_DIR)/flat_SS.tsv; \
 	status=$$?; if [ $$status -eq 0 ]; then echo "model-check-cases: the missing model was not refused"; exit 1; fi
 	@echo "model-check-cases: the missing model refused"

@@ -39,6 +39,24 @@ ARC_KINDS = {
     "combinational": "combinational",
 }
 
+# Early copies of the output arcs, set apart by their mode, and the flat figures they match
+EARLY_MODE = ["arrival", "early"]
+EARLY_KINDS = {
+    "rising_edge": "clock_to_output_min",
+    "combinational": "combinational_min",
+}
+COMPARED_KINDS = set(ARC_KINDS.values()) | set(EARLY_KINDS.values())
+
+# Names of the flat figures in the report, in its order
+KIND_NAMES = {
+    "setup": "setup",
+    "hold": "hold",
+    "clock_to_output": "late clock-to-output",
+    "clock_to_output_min": "early clock-to-output",
+    "combinational": "late combinational",
+    "combinational_min": "early combinational",
+}
+
 
 class Unreadable(Exception):
     pass
@@ -197,19 +215,28 @@ def read_model(path, cell_name):
             kind = timing.attributes.get("timing_type", "combinational")
             if kind in ("min_clock_tree_path", "max_clock_tree_path"):
                 continue
-            if kind not in ARC_KINDS:
-                others.add(kind)
+            mode = timing.complex.get("mode")
+            early = mode == EARLY_MODE
+            if mode is not None and not early:
+                others.add(f"{kind} in mode {' '.join(mode)}")
+                continue
+            if kind not in (EARLY_KINDS if early else ARC_KINDS):
+                others.add(f"early {kind}" if early else kind)
                 continue
             related = timing.attributes.get("related_pin")
             tables = [group for group in timing.groups if group.kind in ("rise_constraint", "fall_constraint", "cell_rise", "cell_fall")]
             if not tables or related is None:
                 raise Unreadable(f"{path}: {kind} arc of {name} has no table or related pin")
-            value = max(table_value(table, templates) for table in tables)
-            if ARC_KINDS[kind] == "combinational":
-                key = (related, "combinational", name)
+            figure = EARLY_KINDS[kind] if early else ARC_KINDS[kind]
+            key = (related, figure, name) if kind == "combinational" else (name, figure, related)
+
+            # Take the earlier edge of an early arc, as a hold check does
+            if early:
+                value = min(table_value(table, templates) for table in tables)
+                arcs[key] = min(value, arcs.get(key, value))
             else:
-                key = (name, ARC_KINDS[kind], related)
-            arcs[key] = max(value, arcs.get(key, value))
+                value = max(table_value(table, templates) for table in tables)
+                arcs[key] = max(value, arcs.get(key, value))
     return arcs, others
 
 
@@ -243,14 +270,19 @@ def compare(corner, arcs, figures):
     signoff = figures["signoff"]
     failures = []
     rows = {}
+    kinds = {}
     untimed = set()
 
     def row(port):
-        return rows.setdefault(group_of(port), {"arcs": 0, "worst": 0.0, "worst_arc": "", "gap": {}, "hold_low": None})
+        return rows.setdefault(group_of(port), {"arcs": 0, "worst": 0.0, "worst_arc": "", "gap": {}, "hold_low": None,
+                                                "early": {"arcs": 0, "worst": 0.0, "worst_arc": ""}})
 
-    for key in sorted(set(arcs) | {key for key in nominal if key[1] in ARC_KINDS.values()}):
+    for key in sorted(set(arcs) | {key for key in nominal if key[1] in COMPARED_KINDS}):
         port, kind, related = key
-        label = f"{kind} from {port} to {related}" if kind == "combinational" else f"{kind} of {port} at {related}"
+        if kind in ("combinational", "combinational_min"):
+            label = f"{KIND_NAMES[kind]} from {port} to {related}"
+        else:
+            label = f"{KIND_NAMES[kind]} of {port} at {related}"
         if group_of(port) is None:
             failures.append(f"{corner} {label}: the port is in no group")
             continue
@@ -269,26 +301,28 @@ def compare(corner, arcs, figures):
         difference = model - nominal[key]
         allowed = max(TOLERANCE_PS, TOLERANCE_SHARE * abs(nominal[key]))
         entry = row(port)
-        entry["arcs"] += 1
-        if abs(difference) > abs(entry["worst"]) or not entry["worst_arc"]:
-            entry["worst"] = difference
-            entry["worst_arc"] = label
+        early = kind in EARLY_KINDS.values()
+        for summary in (entry["early"] if early else entry, kinds.setdefault(kind, {"arcs": 0, "worst": 0.0, "worst_arc": ""})):
+            summary["arcs"] += 1
+            if abs(difference) > abs(summary["worst"]) or not summary["worst_arc"]:
+                summary["worst"] = difference
+                summary["worst_arc"] = label
         if abs(difference) > allowed:
             failures.append(f"{corner} {label}: model {model:.1f} ps, flat {nominal[key]:.1f} ps, "
                             f"{difference:+.1f} ps apart (at most {allowed:.1f})")
+
+        # Record how far the earliest output at sign-off falls below the early arc
+        if early:
+            if key in signoff:
+                low = model - signoff[key]
+                entry["hold_low"] = low if entry["hold_low"] is None else max(entry["hold_low"], low)
+            continue
 
         # Record what the constraints' derates add at sign-off
         gap = signoff[key] - model
         low, high = entry["gap"].get(kind, (gap, gap))
         entry["gap"][kind] = (min(low, gap), max(high, gap))
-
-        # Record how far the earliest output falls below the model's single clock-to-output
-        if kind == "clock_to_output":
-            early = signoff.get((port, "clock_to_output_min", related))
-            if early is not None:
-                low = model - early
-                entry["hold_low"] = low if entry["hold_low"] is None else max(entry["hold_low"], low)
-    return failures, rows, untimed
+    return failures, rows, kinds, untimed
 
 
 def main():
@@ -312,7 +346,7 @@ def main():
         say(f"{corner}: {len(arcs)} arcs in {liberty}, {len(figures['nominal'])} flat figures in {flat}")
         if others:
             failures.append(f"{corner}: arcs of kinds {', '.join(sorted(others))} are not compared")
-        found, rows, untimed = compare(corner, arcs, figures)
+        found, rows, kinds, untimed = compare(corner, arcs, figures)
         failures += found
 
         # Report each group
@@ -324,8 +358,21 @@ def main():
             gaps = ", ".join(f"{kind} {low:+.1f} to {high:+.1f}" for kind, (low, high) in sorted(entry["gap"].items()))
             say(f"{corner} {name}: {entry['arcs']} arcs, worst {entry['worst']:+.2f} ps ({entry['worst_arc']}); "
                 f"sign-off less model: {gaps} ps")
+            early = entry["early"]
+            if early["arcs"]:
+                say(f"{corner} {name}: {early['arcs']} early arcs, worst {early['worst']:+.2f} ps "
+                    f"({early['worst_arc']})")
             if entry["hold_low"] is not None:
-                say(f"{corner} {name}: earliest output at sign-off up to {entry['hold_low']:.1f} ps before the model's clock-to-output")
+                say(f"{corner} {name}: earliest output at sign-off up to {entry['hold_low']:.1f} ps before the early arc, "
+                    f"from the constraints' early derate")
+
+        # Report each kind of arc
+        for kind, title in KIND_NAMES.items():
+            entry = kinds.get(kind)
+            if entry is None:
+                say(f"{corner} {title}: no arc compared")
+                continue
+            say(f"{corner} {title}: {entry['arcs']} arcs, worst {entry['worst']:+.2f} ps ({entry['worst_arc']})")
         if untimed:
             say(f"{corner}: not compared, since func mode times no path from them: {' '.join(sorted(untimed, key=str))}")
 
