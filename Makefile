@@ -7,12 +7,13 @@ SIGNOFF_THREADS ?= 8
 # Extra flags of the whole sign-off, such as --release or --record
 SIGNOFF_FLAGS ?=
 
-.PHONY: test function coverage early early-only latency own-check-faults signoff signoff-run own-signoff clean
+.PHONY: test function coverage early early-only latency own-check-faults signoff signoff-release signoff-eco1 signoff-run own-signoff clean
 
-# Bench, lock, mutants and coverage
+# Bench, lock, mutants and coverage of both releases
 # The goals wait for the whole sign-off, since the die-area goal needs the layout.
 test:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/test
+	$(MAKE) --no-print-directory test-eco1
 
 # Bench alone, for quick work
 function:
@@ -38,10 +39,19 @@ own-check-faults: flow-check-cases final-check-cases abstract-check-cases
 	fi
 	@echo "own-check-faults: the corrupted latency results were refused"
 
-# Whole sign-off: rebuild to GDS, write the views, run signoff and the own checks
+# Whole sign-off of both releases
+# Release 1.0 is rebuilt to GDS with its views. Its sign-off then runs beside the ECO of
+# release 1.1, whose own sign-off follows.
 signoff: final
 	$(MAKE) --no-print-directory handoff
-	$(MAKE) --no-print-directory -k signoff-run own-signoff
+	$(MAKE) --no-print-directory -k -j 2 signoff-release signoff-eco1
+
+signoff-release:
+	$(MAKE) --no-print-directory -j 1 -k signoff-run own-signoff
+
+signoff-eco1:
+	$(MAKE) --no-print-directory -j 1 eco1
+	$(MAKE) --no-print-directory -j 1 -k signoff-run-eco1 own-signoff-eco1
 
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/sra_stage
@@ -57,3 +67,4 @@ include flow/flow.mk
 include flow/handoff.mk
 include tests/checks.mk
 include formal/model.mk
+include eco/eco.mk
