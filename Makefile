@@ -33,7 +33,7 @@ latency:
 	python3 scripts/latency_match.py
 
 # Show that the own checks refuse bad inputs
-own-check-faults: flow-check-cases final-check-cases abstract-check-cases
+own-check-faults: flow-check-cases final-check-cases abstract-check-cases eco-check-cases
 	@if python3 scripts/latency_match.py --case tests/cases/latency/corrupt_results.txt; then \
 	    echo "own-check-faults: the corrupted latency results were not refused"; exit 1; \
 	fi

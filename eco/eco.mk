@@ -7,7 +7,7 @@ ECO_OUT := build/signoff
 ECO_COPIED := rtl tb model scripts tests design.json
 ECO_PATCHES := $(wildcard eco/rtl.patch eco/model.patch eco/tb.patch)
 
-.PHONY: eco-source test-eco1 function-eco1 latency-eco1 eco1-synth eco1-layout eco1-final eco1-handoff eco1-views signoff-run-eco1 own-signoff-eco1 eco1
+.PHONY: eco-source test-eco1 function-eco1 latency-eco1 eco1-synth eco1-layout eco1-final eco1-handoff eco1-views signoff-run-eco1 own-signoff-eco1 eco1 eco-check-cases eco1-report
 
 # Patched copy of the release 1.0 sources
 # The copy is made again only when the content of its inputs changes, so that the
@@ -65,17 +65,20 @@ eco1-layout: $(ECO_RESULTS)/6_1_fill.odb
 ECO_ACCESS_PINS = $(ECO_RESULTS)/access_pins.txt
 
 # Passes of the detailed router
-# On run T's layout the markers on the change were down to 26 after three passes, while
-# about 200 markers on release 1.0's own wires stay in every pass.
+# On run T's layout the router was clean after two passes; it stops as soon as it is clean.
 ECO_ROUTE_PASSES ?= 16
 
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_START) eco/scan_progress.tcl
+# Distance from a counter bit to its read data register beyond which a buffer drives the
+# wire (um): on run T's layout an INVx3 reached 180 ps of slew at SS over 130 um
+ECO_LONG_WIRE_UM ?= 90
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_START) eco/scan_progress.tcl eco/route_markers.tcl
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
 	rm -f $(ECO_ACCESS_PINS) && touch $(ECO_ACCESS_PINS)
 	set -o pipefail; for attempt in 1 2 3 4 5; do \
 	    log=$(ECO_LOGS)/6_0_eco_$$attempt.log; \
 	    if ECO_START=$(ECO_START) ECO_RESULTS=$(ECO_RESULTS) ECO_REPORTS=$(ECO_REPORTS) ECO_ACCESS_PINS=$(ECO_ACCESS_PINS) \
-	        ECO_ROUTE_PASSES=$(ECO_ROUTE_PASSES) \
+	        ECO_ROUTE_PASSES=$(ECO_ROUTE_PASSES) ECO_LONG_WIRE_UM=$(ECO_LONG_WIRE_UM) \
 	        openroad -exit -no_init -no_splash -threads $(FLOW_THREADS) eco/scan_progress.tcl 2>&1 \
 	        | tee $$log | grep --line-buffered -E '^(eco:|\[ERROR|Error)'; then \
 	        exit 0; \
@@ -119,3 +122,18 @@ own-signoff-eco1: latency-eco1
 # Release 1.1 from release 1.0's final database
 eco1: eco1-synth eco1-final
 	$(MAKE) --no-print-directory eco1-handoff
+
+# Router reports that the ECO's marker check must refuse, and one that it must pass
+ECO_CASES := tests/cases/eco
+eco-check-cases:
+	MARKERS_REPORT=$(ECO_CASES)/markers_kept.rpt $(OPENROAD) $(ECO_CASES)/markers.tcl
+	@for case in on_change on_touched_net unreadable; do \
+	    if MARKERS_REPORT=$(ECO_CASES)/markers_$$case.rpt $(OPENROAD) $(ECO_CASES)/markers.tcl; then \
+	        echo "eco-check-cases: markers_$$case was not refused"; exit 1; \
+	    fi; \
+	    echo "eco-check-cases: markers_$$case refused"; \
+	done
+
+# Picture of the ECO's cells on the layout
+eco1-report:
+	$(PYTHON_EXE) flow/scripts/save_layout.py $(FLOW_KIT) $(ECO_RESULTS)/6_final.def $(ECO_FLOW)/eco_cells.png mark eco_

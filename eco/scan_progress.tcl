@@ -1,11 +1,12 @@
 # SCAN_PROGRESS on the release 1.0 layout
 
-foreach name {ECO_START ECO_RESULTS ECO_REPORTS ECO_ROUTE_PASSES} {
+foreach name {ECO_START ECO_RESULTS ECO_REPORTS ECO_ROUTE_PASSES ECO_LONG_WIRE_UM} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         error "eco: $name is not set"
     }
 }
 
+source [file join [file dirname [info script]] route_markers.tcl]
 read_db $::env(ECO_START)
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -218,9 +219,11 @@ set response_new [eco_add response AND2x2_ASAP7_75t_L $decode [list A $response_
 eco_rewire_d $read_response $response_new
 
 # Merge each counter bit into the read data
-# The counters stand up to 130 um from the slave. An inverter beside each counter bit drives
-# the long wire, so that the counter keeps its short net, and the select stays beside the
-# read data registers, since the core reset reaches it late in the cycle.
+# The counters stand up to 130 um from the slave, on paths of the scan engine with a few ps
+# to spare, so each counter bit takes only the small input of an inverter beside it. Where
+# the wire to the slave is long, a buffer beside the inverter drives it, so that its slew
+# stays well under the limit. The select stays beside the read data registers, since the
+# core reset reaches it late in the cycle.
 for {set pipe 0} {$pipe < 4} {incr pipe} {
     set byte [lrange $read_data [expr {8 * $pipe}] [expr {8 * $pipe + 7}]]
     set select [eco_add select_$pipe AND3x1_ASAP7_75t_L [eco_middle $byte] \
@@ -229,10 +232,16 @@ for {set pipe 0} {$pipe < 4} {incr pipe} {
         set index [expr {8 * $pipe + $bit}]
         set counter [lindex $issued $index]
         set register [lindex $read_data $index]
-        set count [eco_add count_$index INVx3_ASAP7_75t_L [eco_center $counter] \
-            [list A [eco_net $counter QN]] ""]
+        set near [eco_center $counter]
+        set count [eco_add count_$index INVx1_ASAP7_75t_L $near [list A [eco_net $counter QN]] ""]
+        lassign $near counter_x counter_y
+        lassign [eco_center $register] register_x register_y
+        set distance [expr {(abs($counter_x - $register_x) + abs($counter_y - $register_y)) / 1000.0}]
+        if {$distance > $::env(ECO_LONG_WIRE_UM)} {
+            set count [eco_add drive_$index BUFx4_ASAP7_75t_L $near [list A $count] ""]
+        }
         set data_old [eco_net $register D]
-        set data_new [eco_add data_$index AO21x1_ASAP7_75t_L [eco_center $register] \
+        set data_new [eco_add data_$index AO21x1_ASAP7_75t_L [list $register_x $register_y] \
             [list A1 $select A2 $count B $data_old] ""]
         eco_rewire_d $register $data_new
     }
@@ -284,11 +293,8 @@ if {$moved > 0} {
     error "eco: $moved cells of release 1.0 moved or changed"
 }
 
-# Route the touched nets alone, without the fill
-# The fill went in after release 1.0's detailed route. With it in place, the router finds
-# no access point on pins beside it (DRT-1231) on nets that were not touched. The database
-# also keeps every net's guides from the global route, and only the touched nets keep them
-# here, so that the router takes up no other net.
+# Route the touched nets again, without the fill
+# The fill went in after release 1.0's detailed route, and is put back after this one.
 global_route -end_incremental -congestion_report_file $::env(ECO_REPORTS)/congestion_eco.rpt
 set rerouted 0
 foreach net [$block getNets] {
@@ -300,8 +306,6 @@ foreach net [$block getNets] {
             odb::dbWire_destroy [$net getWire]
         }
         incr rerouted
-    } else {
-        $net clearGuides
     }
 }
 puts "eco: routing $rerouted nets again"
@@ -309,51 +313,48 @@ set file [open $::env(ECO_RESULTS)/touched_nets.txt w]
 puts $file [join [lsort [dict keys $touched]] "\n"]
 close $file
 
-# Stop the router after a few passes, and judge its markers here
-# The router reports about 200 spacing markers on release 1.0's own wires (the supply rails
-# against the clock roots, which route at double spacing) and can mend none of them without
-# taking up untouched nets, so it would run all its passes. The ECO fails if any marker
-# touches a new cell or a rerouted net.
+# Set aside the untouched nets with a non-default rule
+# The router holds the clock roots, which route at double spacing, to their rule at the
+# pins, where their segments taper, and finds about 200 spacing markers against the supply
+# rails on release 1.0's own wires. It can mend none of them without moving the clock
+# roots, so it would run all its passes. It also writes every such net back without its
+# tapers. Sign-off holds these nets to the LEF's spacing. So the router sees them without
+# their rule, their wires are kept in detached copies, and both are put back after the
+# route. New wires beside them then keep the LEF's spacing, not the rule's. The router
+# changes the length of some of these wires even when they have no guides, so nothing here
+# tells a rewrite from a move, and sign-off's routing check judges the wires put back.
+set set_aside {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getNonDefaultRule] eq "NULL" || [dict exists $touched [$net getName]]
+        || [$net getWire] eq "NULL"} {
+        continue
+    }
+    set holder [odb::dbNet_create $block eco_set_aside_[llength $set_aside]]
+    set copy [odb::dbWire_create $holder]
+    $copy append [$net getWire]
+    $copy detach
+    odb::dbNet_destroy $holder
+    lappend set_aside [list $net $copy [$net getNonDefaultRule]]
+    $net setNonDefaultRule NULL
+}
+puts "eco: set aside the wires of [llength $set_aside] nets with a non-default rule"
+
+# Route, and judge the router's markers
+# Every net keeps its guides, so that the router can also move a neighbour that stands in
+# the way of a touched net. The ECO fails on any marker that names a new cell or a touched
+# net.
 detailed_route -output_drc $::env(ECO_REPORTS)/eco_route_drc.rpt \
     -output_maze $::env(ECO_RESULTS)/maze_eco.log -droute_end_iter $::env(ECO_ROUTE_PASSES) -verbose 1
-set file [open $::env(ECO_REPORTS)/eco_route_drc.rpt]
-set lines [split [string trimright [read $file] "\n"] "\n"]
-close $file
-if {[llength $lines] % 3 != 0} {
-    error "eco: the router's report has [llength $lines] lines, not whole markers"
+eco_route_markers $::env(ECO_REPORTS)/eco_route_drc.rpt [dict keys $touched]
+
+foreach entry $set_aside {
+    lassign $entry net copy rule
+    odb::dbWire_destroy [$net getWire]
+    $copy attach $net
+    $net setNonDefaultRule $rule
 }
-set plain [dict create]
-foreach name [dict keys $touched] {
-    dict set plain [string map {\\ {}} $name] 1
-}
-set own 0
-set kept 0
-foreach {kind sources box} $lines {
-    if {![regexp {^violation type: } $kind] || ![regexp {^\s*srcs:(.*)$} $sources -> names]
-        || ![regexp {^\s*bbox = .* on Layer \S+$} $box]} {
-        error "eco: unreadable marker in the router's report: $kind | $sources | $box"
-    }
-    set mine 0
-    foreach source $names {
-        if {![regexp {^(net|inst|obs|iterm|bterm):(.*)$} $source -> type name]} {
-            error "eco: unreadable marker source $source"
-        }
-        set name [string map {\\ {}} $name]
-        if {[string match eco_* $name] || ($type eq "net" && [dict exists $plain $name])} {
-            set mine 1
-        }
-    }
-    if {$mine} {
-        incr own
-        puts "eco: marker on the change: $kind $sources $box"
-    } else {
-        incr kept
-    }
-}
-puts "eco: $own router markers on the change, $kept on release 1.0's own wires"
-if {$own > 0} {
-    error "eco: $own router markers touch the change"
-}
+puts "eco: put back the wires of [llength $set_aside] nets"
+
 if {[check_antennas -report_file $::env(ECO_REPORTS)/eco_antennas.log]} {
     error "eco: antenna violations after the detailed route"
 }

@@ -17,12 +17,19 @@ start = "$flow/results/asap7/sra_stage/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 
 # Size of the change, derived in the ECO's run record
-# 74 gates: two beside each of the 32 counter bits, four pipe selects and six for the
-# offset decode and the response. 149 nets: the 74 new outputs and the 75 existing nets
-# that gain or lose a pin. Fill: at most three new fill cells beside each new gate.
+# Gates: an inverter beside each of the 32 counter bits, with a buffer where its wire to
+# the slave is long, one gate before each of the 32 read data registers, four byte selects,
+# and six for the offset decode and the response, so at most 106. Nets: one new output for
+# each gate, the 75 existing nets that gain or lose a pin, at most four more whose pins the
+# router finds without access point, and at most one neighbour moved by the router for each
+# new gate, so at most 291.
 [[goal]]
 figure = "cells_added"
-max = 296
+max = 106
+
+[[goal]]
+figure = "cells_removed"
+max = 0
 
 [[goal]]
 figure = "cells_resized"
@@ -34,7 +41,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 149
+max = 291
 
 # Timing of the ECO: setup met at SS and hold at least 5 ps at FF, in func and shift
 [[goal]]

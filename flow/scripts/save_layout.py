@@ -7,8 +7,11 @@ import klayout.lay as lay
 
 # Take the kit folder, the DEF and the picture's path, and "wires" to draw the signal routing
 # LEF paths count from the DEF's folder unless they are absolute.
+# Cells whose names begin with the prefix after "mark" are drawn in red.
 kit_dir, def_file, png_file = [os.path.abspath(argument) for argument in sys.argv[1:4]]
-wires = sys.argv[4:5] == ["wires"]
+options_given = sys.argv[4:]
+wires = "wires" in options_given
+marked = options_given[options_given.index("mark") + 1] if "mark" in options_given else None
 
 # Read the DEF with the kit's LEF views
 print(f"save_layout: reading {def_file}")
@@ -17,6 +20,7 @@ lefdef = options.lefdef_config
 lefdef.produce_cell_outlines = True
 lefdef.macro_resolution_mode = 1
 lefdef.special_routing_datatype = 5
+lefdef.produce_inst_names = True
 lefdef.lef_files = [
     f"{kit_dir}/lef/asap7_tech_1x_201209.lef",
     f"{kit_dir}/lef/asap7sc7p5t_28_L_1x_220121a.lef",
@@ -32,11 +36,20 @@ layout = view.cellview(index).layout()
 top = layout.top_cell()
 cells = layout.layer(db.LayerInfo(100, 0, "CELLS"))
 macros = layout.layer(db.LayerInfo(101, 0, "MACROS"))
+marks = layout.layer(db.LayerInfo(102, 0, "MARKED"))
+count = 0
 for instance in top.each_inst():
     if instance.cell.name.startswith(("FILLER", "DECAP", "TAPCELL")):
         continue
     target = macros if instance.cell.name.startswith("fakeregfile") else cells
+    if marked and str(instance.property(1)).startswith(marked):
+        target = marks
+        count += 1
     top.shapes(target).insert(instance.bbox())
+if marked:
+    print(f"save_layout: {count} cells named {marked}* marked")
+    if count == 0:
+        sys.exit(f"save_layout: no cell named {marked}*")
 top.clear_insts()
 
 # Draw the cells, the macros and the pins, and on request the signal wires and the top straps
@@ -44,6 +57,7 @@ top.clear_insts()
 styles = [
     ("CELLS", 0, 0x7080b0, 0x7080b0, 0),
     ("MACROS", 0, 0x202020, 0xc8a060, 0),
+    ("MARKED", 0, 0xe00000, 0xe00000, 0),
     ("M4.PIN", 2, 0xd02020, 0xd02020, 0),
     ("M5.PIN", 2, 0xd02020, 0xd02020, 0),
     ("M6.PIN", 2, 0xd02020, 0xd02020, 0),

@@ -1,0 +1,2 @@
+violation type: Short
+	srcs: net:_03503_ net:net11674
