@@ -164,7 +164,7 @@ specification, Registers and Scan progress.
        *n* + 2, so a read of the register at that edge was off by one.
      - high
      - The read of cycle *n* is issued, and counts, at edge *n* + 2.
-     - ``test=progress``
+     - ``test=axi,progress``
    * - E2
      - A pipe without idle cycles was said to stop while the others
        advance. The others stop 4 above it, since the buffers empty only
@@ -174,45 +174,45 @@ specification, Registers and Scan progress.
      - The other bytes stop at most 4 above a stalled one. During a scan
        each byte lies between the indices presented and 4 more, and any
        two bytes differ by at most 4.
-     - ``test=progress``
+     - ``test=axi,progress``
    * - E3
      - After a ``FLIP`` and ``SCAN`` in one write the drain holds the reads
        off, and the first count after it was not given.
      - medium
      - Reads at edges *B* to *B* + 6 of such a write return zero.
-     - ``test=progress``
+     - ``test=axi,progress``
    * - E4
      - "Like every other register" was false for ``OP_SELECT`` and for the
        first edge of a core reset.
      - low
      - A read at edge *E* returns the count after edge *E* - 1.
-     - ``test=progress``
+     - ``test=axi,progress``
    * - E5
      - The register was said to count reads made, while the rules count
        reads issued, discarded ones included.
      - low
      - The register row counts scan reads issued.
-     - ``test=progress``
+     - ``test=axi,progress``
    * - E6
      - ``STATUS.core_in_reset`` at the first edge after a core reset was
        stated only beside the new register, and the reset row assumed a
        ``clk_cfg`` edge.
      - low
      - The Resets table gives both registers during a core reset.
-     - ``test=reset_core``, ``test=progress``
+     - ``test=reset_core``, ``test=axi,progress``
    * - E7
      - A write with ``cfg_wstrb`` of zero to a read-only register could be
        read as OKAY, like such a ``CTRL`` write.
      - low
      - SLVERR with any ``cfg_wstrb``.
-     - ``test=axi``, ``test=progress``
+     - ``test=axi,progress``
    * - E8
      - ``ABORT`` combined with ``FLIP`` or ``SCAN`` during a scan, and
        ``FLIP`` alone, were left to inference.
      - low
      - Only an ``ABORT`` written alone stops a scan, and ``FLIP`` does not
        change the register.
-     - ``test=progress``
+     - ``test=axi,progress``
    * - E9
      - Repeated statements, an impossible table row and facts strung with
        colons.

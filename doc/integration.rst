@@ -13,6 +13,28 @@ The figures quoted below are from run R, the layout of release 1.0, whose
 views are committed in ``views/``. Run O is an earlier layout of the same
 RTL. Take exact figures from the views themselves.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the read-only register ``SCAN_PROGRESS`` at offset 0x18
+(see Stateful counter stage: interface, Scan progress), so that your
+snapshot driver can tell a stalled scan from a slow one. It was made by an
+ECO on release 1.0's layout, and nothing else changes for you:
+
+* The ports, the pins, the outline, the abstract and the pin order are those
+  of release 1.0. ``views/1.1/sra_stage.lef`` and
+  ``views/1.1/sra_stage_pins.csv`` equal ``views/sra_stage.lef`` and
+  ``views/sra_stage_pins.csv`` byte for byte.
+* The timing models of release 1.1 are in ``views/1.1/``. Take those with the
+  release 1.1 GDS. In run U they differ from release 1.0's most at the inputs
+  that the new gates load or that end at the read data registers: setup of
+  ``cfg_araddr`` by up to 35.7 ps and of ``cfg_arvalid`` by 30.3 ps, and the
+  hold of ``rst_core_n`` against ``clk_cfg`` by 95.9 ps at SS. The other
+  AXI4-Lite arcs moved by up to 29 ps and every ``clk_core`` arc by about
+  3.5 ps. Time your top level again with the new models.
+* A read of 0x18 now gets OKAY. In release 1.0 it got SLVERR, as an unmapped
+  offset.
+
 Views
 -----
 

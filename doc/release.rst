@@ -118,6 +118,18 @@ Changes since run Q
 * ``make signoff SIGNOFF_FLAGS=--release`` runs the release sign-off in the
   same make.
 
+Views re-issued
+---------------
+
+The views in ``views/`` were re-issued after the release, with the layout
+unchanged. Each timing model now gives every output arc twice, the latest
+arrival and a copy with the earliest arrival and slew under a mode of its
+own, so that a hold check at the top level is no longer judged on the latest
+arrival. They were written from run T's database by the changed hand-off
+script: the abstract and pin order are byte-equal to the release run's, the
+Liberty files differ only by the early arcs, and the model check put every
+late arc within 0.45 ps and every early arc within 0.35 ps of flat timing.
+
 What is open
 ------------
 
@@ -132,9 +144,10 @@ are known and left as they are:
   sizing round costs a whole detailed route.
 * The router can leave a routing-rule marker that its own count misses (run
   O). No check in the flow catches it before sign-off.
-* The timing models leave out the block's derates, its clock uncertainty,
-  its internal paths between the two clocks and the earliest
-  clock-to-output, as the integration notes say.
+* The timing models leave out the block's derates, its clock uncertainty
+  and its internal paths between the two clocks, as the integration notes
+  say. They gave only the latest clock-to-output until the views were
+  re-issued.
 * Timing, power and IR drop that involve the register files rest on their
   typical-only view.
 * The 768 copy-B valid tags can't be observed when they are set too often,

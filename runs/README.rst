@@ -222,6 +222,17 @@ placed design. A record of each run that decided something follows the table.
      - 49,177 placed cells
      - 55.6%
 
+   * - U release 1.1 ECO on T
+     - 192
+     - ECO to GDS, SIGNOFF PASS (``sra_stage_eco1``)
+     - 0 (+3.1)
+     - 0
+     - +5.4 / 0
+     - not run
+     - 0
+     - 49,259 placed cells
+     - 55.6%
+
 A WNS of 0 means that no endpoint fails, and the worst slack is given in
 parentheses. The utilization counts cells with taps and macros over the core.
 Runs D used a provisional three-bank outline of 191.1 by 147.0 um, runs G to K
@@ -232,7 +243,8 @@ extracted layout. Runs M, P, Q, R, S and T are whole ``make signoff`` runs
 from clean checkouts, and runs N and O restart run M at the ECO stage
 (``signoff_third``, ``signoff_fourth``, ``signoff_fifth``). Runs R and S
 ran one commit side by side and gave equal layouts, and run T is the release
-run (``release``). DRC counts the kit deck's findings.
+run (``release``). Run U is release 1.1's ECO on run T's final database
+(``eco_1_1``). DRC counts the kit deck's findings.
 
 .. toctree::
 
@@ -248,3 +260,4 @@ run (``release``). DRC counts the kit deck's findings.
    signoff_fourth
    signoff_fifth
    release
+   eco_1_1

@@ -1,16 +1,18 @@
-# Peppercorn-SRA stateful counter stage, release 1.0
+# Peppercorn-SRA stateful counter stage
 
 `sra_stage` is one stage of the stateful telemetry pipeline of a 400G SmartNIC. It keeps epoch-versioned 64-bit counters for four update pipes of 192 indices each, with two copies of every counter so that a `FLIP` freezes a snapshot while counting goes on. A scan engine streams the frozen snapshot on a 128-bit AXI4-Stream in the pipes' idle slots, an AXI4-Lite slave on `clk_cfg` takes commands and settings, and the 577-bit host-DMA completion bus passes through in exactly two register stages. The block is flat, on ASAP7 at 1.06 GHz (943 ps), on 24 two-port `fakeregfile_64x64` macros of the new memory release, and top level takes it as a hard macro.
 
 <img src="runs/route_192_r.png" width="420" alt="Final layout of run R without fill: logic in three horizontal bands, the 24 register files in eight columns of three, the pass-through registers along the west and east edges">
 
-The die is 174.96 by 136.08 um (aspect 1.286, 23,808.6 um2) around a core of 170.64 by 131.76 um (aspect 1.295). The specification is `doc/plan.rst`, the port and register behaviour `doc/interface.rst`, the review table `doc/design_review.rst`, the integration guide `doc/integration.rst`, the rebank plan `doc/rebank.rst` and the release notes `doc/release.rst`.
+The die is 174.96 by 136.08 um (aspect 1.286, 23,808.6 um2) around a core of 170.64 by 131.76 um (aspect 1.295). The specification is `doc/plan.rst`, the port and register behaviour `doc/interface.rst`, the review table `doc/design_review.rst`, the integration guide `doc/integration.rst`, the rebank plan `doc/rebank.rst` and the release notes `doc/release.rst` (1.0) and `doc/release_1_1.rst` (1.1).
 
 ## Status
 
-This is **release 1.0**, and it is **signed off**. Run T, the release run, is a whole `make signoff SIGNOFF_FLAGS=--release` from a fresh clone of commit `cac661d` with `build/` linked to an empty folder, at 8 threads. Before its sign-off step, commit `3a09e92` (run R's recorded figures in `runs/signoff.csv`, no build input) was pulled into its checkout. It ended `SIGNOFF PASS` with the release bars (30 passed, among them `rebuilt`; frozen, antenna, levels and faults not applicable), and every own check passed (`runs/release.rst`). The later commits change only documents, run records, the README and the pictures of `make final-report`, so the build inputs of release 1.0 are those of `3a09e92`.
+The current release is **release 1.0**, and it is **signed off**. Release 1.1, which adds the read-only register `SCAN_PROGRESS` by a functional ECO on release 1.0's layout, is built and passed its sign-off on a development run (run U), but **its release run has not been made, so it is not released** (`doc/release_1_1.rst`).
 
-The figures below are from run R (commit `822006b`, the same flow), whose views are committed in `views/`. Run T repeated run R exactly: its final DEF, netlist and views are byte-equal to run R's, and its sign-off figures are the same. The design is flat, so sign-off's flat timing is the sign-off timing itself.
+**Release 1.0.** Run T, the release run, is a whole `make signoff SIGNOFF_FLAGS=--release` from a fresh clone of commit `cac661d` with `build/` linked to an empty folder, at 8 threads. Before its sign-off step, commit `3a09e92` (run R's recorded figures in `runs/signoff.csv`, no build input) was pulled into its checkout. It ended `SIGNOFF PASS` with the release bars (30 passed, among them `rebuilt`; frozen, antenna, levels and faults not applicable), and every own check passed (`runs/release.rst`). Its views in `views/` were re-issued at commit `8624791` with early output arcs in the timing models, written from run T's database with the layout unchanged: abstract and pin order byte-equal, model check within 0.45 ps (late) and 0.35 ps (early) of flat timing (`doc/release.rst`).
+
+The figures below are from run R (commit `822006b`, the same flow), whose layout the views describe. Run T repeated run R exactly: its final DEF, netlist and views are byte-equal to run R's, and its sign-off figures are the same. The design is flat, so sign-off's flat timing is the sign-off timing itself.
 
 | Target | Limit | Measured (run R) | Where | State |
 |---|---|---|---|---|
@@ -32,7 +34,7 @@ The figures below are from run R (commit `822006b`, the same flow), whose views 
 | DRC and LVS | no class of error beyond a stock block's | clean | sign-off `drc`, `lvs` | met |
 | Equivalence, gate simulation | | pass | sign-off `equiv`, `rtl`, `gatesim` | met |
 | Hand-off views | equal to the ones just built | abstract, three Liberty models and pin order byte-equal in run T | sign-off `rebuilt` | met |
-| Timing models | own check: within 1 ps or 1% of flat timing at SS and FF | within 0.45 ps on 2,675 arcs a corner | `make model-check` | met |
+| Timing models | own check: within 1 ps or 1% of flat timing at SS and FF | within 0.45 ps on 2,675 arcs a corner (run R); with the re-issued early arcs, within 0.45 ps late and 0.35 ps early on 3,702 arcs | `make model-check` | met |
 | Scan | 16 balanced chains | 16 chains of 499 and 498 flops, shifted through on the final netlist | `scripts/scan_shift.py` | met |
 | Reset to known outputs | no unknown control output after reset | none, RTL and final netlist | `scripts/xcheck.py` | met |
 | Withdrawn macro | no 128x64 macro in kit view or netlist | none | `scripts/check_kit.sh` | met |
@@ -42,13 +44,32 @@ The figures below are from run R (commit `822006b`, the same flow), whose views 
 
 Timing that involves the register files rests on their typical-only view with a 10% derate, so it is an estimate, and so are power and IR drop, of which the register files' Liberty gives about 200 mW.
 
+**Release 1.1 (run U).** Run U is release 1.1's ECO and sign-off on run T's final database with the build inputs of commit `3cf1ab1`, at 8 threads: `eco/scan_progress.tcl` run as the ECO stage's second attempt (with the pin that stops the router's first attempt already listed), then `make eco1-final eco1-handoff eco1-views eco1-report`, `signoff run signoff/sra_stage_eco1.toml --record` and `make own-signoff-eco1`. It ended `SIGNOFF PASS sra_stage_eco1: 31 passed` (antenna and levels not applicable, record written), and every own check passed (`runs/eco_1_1.rst`).
+
+| Target | Limit | Measured (run U) | Where | State |
+|---|---|---|---|---|
+| Change size | at most 106 cells added, none moved, resized or removed; at most 291 nets routed again | 82 cells added; 172 nets (158 touched, 14 neighbours) | sign-off `frozen`, `goals` | met |
+| Frozen | ports, pins, pin order, outline, placement, clock tree of release 1.0 | unchanged | sign-off `frozen` | met |
+| Setup at SS | 0 ps | +3.1 ps (`rst_core_n` to a bank write enable) | sign-off `slack`, `goals` | met |
+| Hold at FF, `func` and `shift` | 5 ps | +5.4 ps (into a register file's write data) | sign-off `slack`, `goals` | met |
+| Port registers | within 47 ps of the mean arrival | within 30.2 ps (SS) | sign-off `clocks` | met |
+| Slew, IR drop, power | as release 1.0 | worst 292.8 ps; 1.34% on VSS; 237.2 mW | sign-off `electrical`, `ir`, `power` | met |
+| Equivalence, gate simulation, bench | against the resynthesised patched RTL | pass; bench 12 runs with `progress` | sign-off `equiv`, `rtl`, `gatesim`, `bench` | met |
+| Mutants | every mutant caught; six hand-made mutants of the changed logic | drawn mutants caught; 6 of 6 faults fail the bench | sign-off `mutants`, `faults` | met |
+| Views | abstract and pin order equal to release 1.0's | byte-equal; Liberty in `views/1.1/`, model check within 0.45 ps | `[[rebuilt]]`, `make model-check` | met |
+| Own checks | latency match, 16 chains, reset X check, SLVT, outline, kit | all pass on the ECO's final netlist | `make own-signoff-eco1` | met |
+
 **RTL freeze.** The RTL is frozen at commit `124e341` (the registered tag reset, the last change that the sign-off runs called for). `flow/scripts/outline.tcl` (`make outline`) on the frozen netlist gives 5,590 um2 of cells with scan flops and 5,618 um2 of macros, so 50% starting utilization at 1.3:1 is the core above, now a die-area goal of the locked limits. A later RTL change needs a reason from a report, a review or a failing test.
 
-Closed: the specification, the Murphi models (`make model`), the reference model and latency match on RTL and final netlist, the testbench (twelve runs, every mutant caught), RTL freeze, sign-off of the design (setup, hold with 5 ps kept in `func` and `shift`, slew, clocks, IR drop, routing, DRC and LVS), the hand-off views with their `[[rebuilt]]` entries and the model and abstract checks, a flow that repeats exactly at 8 threads (runs R, S and T), and release 1.0 (`doc/release.rst`).
+Closed: the specification, the Murphi models (`make model`), the reference model and latency match on RTL and final netlist, the testbench (twelve runs, every mutant caught), RTL freeze, sign-off of the design (setup, hold with 5 ps kept in `func` and `shift`, slew, clocks, IR drop, routing, DRC and LVS), the hand-off views with their `[[rebuilt]]` entries and the model and abstract checks, a flow that repeats exactly at 8 threads (runs R, S and T), release 1.0 (`doc/release.rst`), early output arcs in the timing models (release 1.0's views re-issued), and release 1.1's specification, review, patches, bench, ECO and sign-off configuration, signed off on run U.
 
-Open: nothing on the pending list. The weaknesses below are known and left as they are in release 1.0.
+Open: release 1.1's release run, a whole `make signoff SIGNOFF_FLAGS=--release` from a fresh clone, with both configurations at `SIGNOFF PASS` and `runs/signoff.csv` recorded from it. Nothing is on the pending list.
 
 Known weaknesses:
+
+- Release 1.1's ECO is not touched-only routing in the strict sense. It routes the 158 touched nets and lets the router move untouched neighbours (14 in run U, beside the read data registers and the counters, two `clk_cfg` leaf nets among them), since with the others held the router left shorts at the new pins. The clock roots' double-spacing rule is off during the ECO's route, so new wires beside them keep the LEF's spacing, and their extraction moved `clk_core` arcs of the views by about 3.5 ps (`runs/eco_1_1.rst`).
+- Release 1.1 takes its core reset for the new register from the first net of the `rst_core_n` tree, which moved the worst setup path from +7.3 ps to +3.1 ps (`rst_core_n` to a bank write enable). A tap on a leaf of the tree was not tried.
+- The drawn mutants of the sign-off never landed on the changed lines of release 1.1, so six hand-made mutants stand in (`tests/cases/faults`). Extra draws with other seeds left two survivors in release 1.0's slave (`reset_n` held at one in `cfg_rvalid`, `write_fire` held at one in `cfg_bresp`), which are not mended, and the known `valid_b` case.
 
 - The 768 copy-B valid tags (`valid_b`) cannot be observed at any port when they are set too often. The live select moves to copy B only with a write to copy B, which sets its tag at the same edge, so copy B is always written before it is first read. A mutant that only sets these tags more often (held at one, or without reset) is therefore equivalent, and the tags could be removed in a later revision. A mutant that withholds a set is observable, and the last case of the `flip_edge` run catches it (`tb/README.rst`).
 - The bench accepts either outcome in the few windows that the interface leaves open (`tb/README.rst`).
@@ -68,14 +89,18 @@ The project needs the machine's `signoff` command (its sign-off), OpenROAD-flow-
 
 | Command | What it does |
 |---|---|
-| `make test` | The test command: lock, design, bench, coverage and mutants through `signoff run`; the goals are judged by `make signoff`, since the die-area goal needs the layout |
+| `make test` | The test command: lock, design, bench, coverage and mutants through `signoff run`, for release 1.0 and then release 1.1 (`make test-eco1`); the goals are judged by `make signoff`, since they need the layout |
 | `make latency` | Latency match of the RTL against the reference model |
 | `make model` | Murphi models (outside CI, about a minute) |
 | `make synth`, `make floorplan`, `make place` | Flow stages into `build/flow/` |
 | `make flow-check` | CI's flow through global placement, with the placement and floorplan checks |
 | `make early` | `signoff run --early` on the globally placed database |
 | `make final` | The flow from RTL to GDS, with the ECO stage on the routed design (`flow/scripts/eco.tcl`, `eco_final.tcl`) |
-| `make signoff` | Rebuild to GDS, write the hand-off views, run the whole sign-off and the own checks; `SIGNOFF_FLAGS=--release` runs the release sign-off |
+| `make signoff` | Rebuild release 1.0 to GDS and write its views, then run its sign-off and own checks beside release 1.1's ECO, views, sign-off and own checks; `SIGNOFF_FLAGS=--release` runs the release sign-off of both |
+| `make eco-source` | Release 1.1's sources: the patches in `eco/` applied to a copy of release 1.0's in `build/eco1/src` |
+| `make latency-eco1` | Latency match of release 1.1's RTL against its reference model |
+| `make eco1` | Release 1.1 from release 1.0's final database: resynthesis of the patched RTL, the ECO (`eco/scan_progress.tcl`), the final report, GDS and hand-off views in `build/eco1/` |
+| `make eco1-views`, `make eco1-report` | Release 1.1's views into `views/1.1/`; the picture of the ECO's cells |
 | `make handoff` | LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode, GDS and pin order in `build/handoff/` |
 | `make abstract-check`, `make model-check` | The abstract's pin and obstruction layers; the Liberty models against flat port timing at SS and FF |
 | `make latency-netlist` | Latency match of the final netlist against the reference model |
@@ -83,4 +108,4 @@ The project needs the machine's `signoff` command (its sign-off), OpenROAD-flow-
 | `make final-report` | Routed timing and clock figures at each corner, and the layout pictures |
 | `make own-check-faults` | Shows that the project's own checks refuse their bad inputs |
 
-`build/` may be a link to a folder elsewhere. `.ci/run` runs the test command, the latency match, the flow through global placement, the early sign-off and the bad-input cases.
+`build/` may be a link to a folder elsewhere. `.ci/run` runs the test command, the latency match of both releases, the flow through global placement, the early sign-off and the bad-input cases.
