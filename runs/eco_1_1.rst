@@ -240,8 +240,11 @@ abstract check, and the model check (every arc within 1 ps or 1%).
 What was not run or not checked:
 
 * Run U is not the release run. Its ECO stage ran outside ``make`` with the
-  access pin listed by hand (as the stage's loop lists it), and it used run
-  T's database rather than one rebuilt from the same commit.
+  access pin listed by hand, and it used run T's database rather than one
+  rebuilt from the same commit. ``make eco1-layout`` from the same commit on
+  the same database later ran the stage as ``make`` does: its first attempt
+  stopped on the same DRT-1231 pin, its second was clean, and its
+  ``6_1_fill.odb`` is byte-equal to run U's (17 minutes at 8 threads).
 * The bounds of the goals rest on the change's size. The neighbours that the
   router moves can't be derived, so one per new gate is allowed.
 * No check of the stage tells a rewrite of a clock root's wire from a move:

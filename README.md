@@ -44,7 +44,7 @@ The figures below are from run R (commit `822006b`, the same flow), whose layout
 
 Timing that involves the register files rests on their typical-only view with a 10% derate, so it is an estimate, and so are power and IR drop, of which the register files' Liberty gives about 200 mW.
 
-**Release 1.1 (run U).** Run U is release 1.1's ECO and sign-off on run T's final database with the build inputs of commit `3cf1ab1`, at 8 threads: `eco/scan_progress.tcl` run as the ECO stage's second attempt (with the pin that stops the router's first attempt already listed), then `make eco1-final eco1-handoff eco1-views eco1-report`, `signoff run signoff/sra_stage_eco1.toml --record` and `make own-signoff-eco1`. It ended `SIGNOFF PASS sra_stage_eco1: 31 passed` (antenna and levels not applicable, record written), and every own check passed (`runs/eco_1_1.rst`).
+**Release 1.1 (run U).** Run U is release 1.1's ECO and sign-off on run T's final database with the build inputs of commit `3cf1ab1`, at 8 threads: `eco/scan_progress.tcl` run as the ECO stage's second attempt (with the pin that stops the router's first attempt already listed; `make eco1-layout` later repeated its database byte for byte, both attempts included), then `make eco1-final eco1-handoff eco1-views eco1-report`, `signoff run signoff/sra_stage_eco1.toml --record` and `make own-signoff-eco1`. It ended `SIGNOFF PASS sra_stage_eco1: 31 passed` (antenna and levels not applicable, record written), and every own check passed (`runs/eco_1_1.rst`).
 
 | Target | Limit | Measured (run U) | Where | State |
 |---|---|---|---|---|
