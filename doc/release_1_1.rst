@@ -69,7 +69,7 @@ What changes
        register, and the reference model's register with reads of it in the
        latency match's schedule
    * - ``eco/scan_progress.tcl``
-     - The ECO on release 1.0's ``6_final.odb``: 74 gates by netlist edits,
+     - The ECO on release 1.0's ``6_final.odb``: 82 cells by netlist edits,
        placed beside their loads with every old cell locked, and the touched
        nets routed again
    * - ``signoff/sra_stage_eco1.toml``

@@ -155,12 +155,15 @@ a new cell or a touched net.
 Bounds of the change
 --------------------
 
-The goals of the release 1.1 sign-off configuration follow from the change:
-74 cells added (the gates above), none removed, resized or moved, and at most
-227 nets routed again: the 149 above, at most four nets of pins without
-access point (the stage makes at most five attempts), and at most one
-neighbour for each of the 74 new cells. Trial 10 routed 171 again (150 and 21
-neighbours).
+The goals of the release 1.1 sign-off configuration follow from the change.
+With a buffer on every counter bit, the gates above come to at most 106
+cells: 32 inverters, 32 buffers, 32 read data gates, four selects and six
+for the decode and the response. None is removed, resized or moved. At most
+291 nets are routed again: one new output for each of the 106 gates, the 75
+existing nets above, at most four nets of pins without access point (the
+stage makes at most five attempts), and at most one neighbour moved by the
+router for each new gate. Trial 10, with 74 cells and no buffers, routed 171
+again (150 and 21 neighbours).
 
 Run U
 -----
