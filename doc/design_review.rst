@@ -219,3 +219,31 @@ specification, Registers and Scan progress.
      - low
      - Rewritten.
      - none needed
+
+Findings after release 1.1's sign-off
+-------------------------------------
+
+A draw of mutants with another seed left a case that the bench could not
+catch without going against the interface specification, which showed that
+the specification contradicted itself. The fix is in the interface
+specification, Resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - Resets said that outputs show their loaded values until the first
+       edge that samples a reset low, while its table, the integration
+       guide and AXI4 require the ready and valid outputs to be low
+       whenever ``rst_cfg_n`` is low. A slave whose ``cfg_rvalid`` stayed
+       high in that cycle passed the bench.
+     - low
+     - The five handshake outputs are named as gated by ``rst_cfg_n``, low
+       from the moment it falls. The RTL already did so.
+     - ``test=reset_cfg``, ``test=axi``

@@ -424,7 +424,10 @@ at the first edge that samples it high. No port accepts a transfer while the
 logic behind it is in reset, and every port accepts one in the first cycle
 after its reset ends. Outputs come from flops, so in the cycle before the
 first edge that samples a reset low they still show the values loaded
-before.
+before. The register interface's five handshake outputs are the exception:
+``cfg_awready``, ``cfg_wready``, ``cfg_arready``, ``cfg_bvalid`` and
+``cfg_rvalid`` are gated by ``rst_cfg_n`` and are low whenever it is low,
+as AXI4 requires of a slave in reset, from the moment it falls.
 
 .. list-table::
    :header-rows: 1

@@ -1,5 +1,5 @@
 diff --git a/tb/README.rst b/tb/README.rst
-index b05ccd3..7e63e3a 100644
+index fc278d6..07dc377 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -19,11 +19,14 @@ Build the bench from the repository root and start a run::
@@ -22,7 +22,7 @@ index b05ccd3..7e63e3a 100644
  
  Runs
  ----
-@@ -62,11 +65,24 @@ Runs
+@@ -62,15 +65,28 @@ Runs
         around an ERRORS clear, FLIP after FLIP at every spacing, every command
         during a scan and while an aborted packet is open, and SCAN at the edge
         at which ``snap_tlast`` is accepted.
@@ -33,7 +33,11 @@ index b05ccd3..7e63e3a 100644
 +     - ``axi``: reset values of every offset, address before data and data
 +       before address, every WSTRB, read-only and unmapped offsets, held
         ``cfg_bready`` and ``cfg_rready``, reads and writes in one cycle, and a
-        second write offered before the first response is taken.
+        second write offered before the first response is taken. Responses
+        and read data are also held for 15 ``clk_cfg`` edges while the master,
+        with its valids low, drives other offsets, data and strobes, most of
+        which decode to the other response, and then offers a transfer that
+        would get the other response. Two of the held reads span a FLIP.
 +       ``progress``: ``SCAN_PROGRESS`` through a scan with one idle cycle in
 +       16 on every pipe, where each byte must stay within four of the reads
 +       that its idle cycles allowed, held after the end, and refused writes.
@@ -50,10 +54,10 @@ index b05ccd3..7e63e3a 100644
     * - ``+test=reset_core +verilator+rand+reset+2 +verilator+seed+7``
       - ``rst_core_n`` alone in traffic, in an open packet, in every cycle of a
         CTRL write, an ERRORS clear and a STATUS read, with requests and
-@@ -122,3 +138,15 @@ errors, packet state, the end of a drain or of the snapshot reads, a core
- reset) may be seen up to four cycles late. An out-of-range event in the three
- cycles before an ERRORS clear may survive it or not. Where the state allows
- either outcome of a command, the model follows the response and keeps to it.
+@@ -131,3 +147,15 @@ The five ready and valid outputs of the register interface must be low at
+ every ``clk_core`` edge at which ``rst_cfg_n`` is low, including those ahead of
+ the first ``clk_cfg`` edge that samples it, because they are gated by the
+ reset itself.
 +
 +``SCAN_PROGRESS`` is fixed by the specification only at some edges. The model
 +keeps two bounds for each byte. The low bound is the number of indices whose
@@ -67,7 +71,7 @@ index b05ccd3..7e63e3a 100644
 +so is every read after the first one that follows an ``ABORT``. A ``CTRL`` write with ``SCAN`` or ``ABORT`` cut by
 +``rst_cfg_n`` leaves the high bound open until a read after its window.
 diff --git a/tb/sra_stage_scoreboard.sv b/tb/sra_stage_scoreboard.sv
-index da7ec16..30d02cd 100644
+index 574be88..46daf07 100644
 --- a/tb/sra_stage_scoreboard.sv
 +++ b/tb/sra_stage_scoreboard.sv
 @@ -58,6 +58,7 @@ module sra_stage_scoreboard #(
@@ -341,7 +345,7 @@ index da7ec16..30d02cd 100644
      if (!rst_core_n && !core_seen) begin
        core_seen = 1;
        core_first_edge = t;
-@@ -844,6 +1028,9 @@ module sra_stage_scoreboard #(
+@@ -846,6 +1030,9 @@ module sra_stage_scoreboard #(
            lost_strobe = write_strobe;
            lost_held_edge = write_held_edge;
            uncertain_until = t + 16;
@@ -351,7 +355,7 @@ index da7ec16..30d02cd 100644
            if (last_request_edge >= write_held_edge) begin
              fail("bench: update sampled while a command cut by rst_cfg_n has an open edge");
            end
-@@ -953,6 +1140,11 @@ module sra_stage_scoreboard #(
+@@ -955,6 +1142,11 @@ module sra_stage_scoreboard #(
      end
      pending_range = '0;
  
@@ -364,7 +368,7 @@ index da7ec16..30d02cd 100644
      if (core_seen && t - 2 >= core_first_edge) begin
        process_stream(t - 1, previous_tvalid, previous_tdata, previous_tlast, previous_tready);
 diff --git a/tb/sra_stage_tb.sv b/tb/sra_stage_tb.sv
-index 54b76d8..20f05e0 100644
+index 0520530..ef140df 100644
 --- a/tb/sra_stage_tb.sv
 +++ b/tb/sra_stage_tb.sv
 @@ -14,6 +14,7 @@ module sra_stage_tb;
@@ -415,7 +419,7 @@ index 54b76d8..20f05e0 100644
        write_register(8'(offset), '1, SLVERR);
      end
      expect_register(CONFIG, {16'h0464, 16'(INDICES)}, '1);
-@@ -2275,6 +2284,408 @@ module sra_stage_tb;
+@@ -2440,6 +2449,408 @@ module sra_stage_tb;
      wait_packets(target, SCAN_TIMEOUT);
    endtask
  
@@ -824,7 +828,7 @@ index 54b76d8..20f05e0 100644
    // Select and run a test
    initial begin : run
      string test_name;
-@@ -2352,22 +2763,36 @@ module sra_stage_tb;
+@@ -2517,22 +2928,36 @@ module sra_stage_tb;
      test_state = 64'hD1B5_4A32_D192_ED03 ^ (64'(seed) << 17);
      $display("test %s, seed %0d, clk_core period %0.3f ns", test_name, seed, period_ns);
  

@@ -790,7 +790,9 @@ module sra_stage_scoreboard #(
     dma_sample[t % 4] = dma_now;
 
     // Check outputs in configuration reset
-    if (cfg_reset_active && !rst_cfg_n && (cfg_awready || cfg_wready || cfg_bvalid || cfg_arready || cfg_rvalid)) begin
+    // The five handshake outputs are gated by rst_cfg_n, so they are checked from the cycle in
+    // which it falls, ahead of the first edge that samples it.
+    if (!rst_cfg_n && (cfg_awready || cfg_wready || cfg_bvalid || cfg_arready || cfg_rvalid)) begin
       fail("AXI4-Lite ready or valid high while rst_cfg_n is asserted");
     end
 

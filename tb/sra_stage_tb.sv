@@ -1709,6 +1709,27 @@ module sra_stage_tb;
     write_transfer(CTRL, FLIP, 4'hF, 2, 0, 6, 0);
     read_transfer(EPOCH, 3, 0, data);
 
+    // Held responses with the bus moving
+    $display("axi: responses held while the master drives other offsets, data and strobes");
+    write_held_bus_moving(OP_SELECT, 8'h40, '{STATUS, EPOCH, CONFIG, 8'h18, 8'h1C, 8'h47, 8'hFC, CTRL});
+    write_held_bus_moving(8'h40, OP_SELECT, '{OP_SELECT, 8'h0B, CTRL, ERRORS, 8'h5C});
+    write_held_bus_moving(CTRL, 8'h18, '{CONFIG, 8'h1A, 8'hE0, OP_SELECT});
+    fork
+      read_held_bus_moving(8'h44, EPOCH, '{EPOCH, STATUS, OP_SELECT, 8'h0E, CONFIG});
+      begin
+        wait_edges(4);
+        command(FLIP, OKAY);
+      end
+    join
+    fork
+      read_held_bus_moving(EPOCH, 8'h5C, '{8'h44, CONFIG, STATUS, 8'h09, 8'hFC});
+      begin
+        wait_edges(4);
+        command(FLIP, OKAY);
+      end
+    join
+    write_register(OP_SELECT, 32'hE4E4E4E4, OKAY);
+
     // Read and write together
     $display("axi: reads and writes in the same cycle");
     for (int k = 0; k < 8; k++) begin
@@ -1863,6 +1884,149 @@ module sra_stage_tb;
     cfg_wvalid = 0;
     cfg_bready = 0;
     expect_register(OP_SELECT, second_value, '1);
+  endtask
+
+  // Hold a write response while the master moves the write channels
+  // Once the first write is taken the valids stay low for a while, and most offsets then put on the bus decode
+  // to the other response. The second write is offered with bready still low, so it must wait for the handshake.
+  task automatic write_held_bus_moving(input logic [7:0] address, input logic [7:0] second_address,
+                                       input logic [7:0] moving [$]);
+    int count;
+    int responses;
+    int held;
+    bit first_address;
+    bit first_data;
+    bit second_address_taken;
+    bit second_data_taken;
+    logic [31:0] first_value;
+    align_cfg();
+    count = 0;
+    responses = 0;
+    held = 0;
+    first_address = 0;
+    first_data = 0;
+    second_address_taken = 0;
+    second_data_taken = 0;
+    first_value = (address == CTRL) ? 32'h0000_FF00 : test_random();
+
+    forever begin
+      // Offer the first write
+      if (!(first_address && first_data)) begin
+        cfg_awvalid = !first_address;
+        cfg_awaddr = address;
+        cfg_wvalid = !first_data;
+        cfg_wdata = first_value;
+        cfg_wstrb = 4'hF;
+
+      // Move address, data and strobes with the valids low
+      end else if (count < 12) begin
+        cfg_awvalid = 0;
+        cfg_awaddr = moving[test_random() % moving.size()];
+        cfg_wvalid = 0;
+        cfg_wdata = test_random();
+        cfg_wstrb = 4'(test_random());
+
+      // Offer the second write
+      end else begin
+        cfg_awvalid = !second_address_taken;
+        cfg_awaddr = second_address;
+        cfg_wvalid = !second_data_taken;
+        cfg_wdata = 32'h1B1B_1B1B;
+        cfg_wstrb = 4'hF;
+      end
+      cfg_bready = responses > 0 || count >= 16;
+      @(posedge clk_cfg);
+
+      // Take handshakes
+      if (cfg_bvalid && !cfg_bready) begin
+        held++;
+      end
+      if (cfg_bvalid && cfg_bready) begin
+        responses++;
+      end
+      if (cfg_awvalid && cfg_awready) begin
+        second_address_taken = first_address;
+        first_address = 1;
+      end
+      if (cfg_wvalid && cfg_wready) begin
+        second_data_taken = first_data;
+        first_data = 1;
+      end
+      count++;
+      if (responses == 2) begin
+        break;
+      end
+      if (count > 100) begin
+        fail("writes with the bus moving did not finish");
+      end
+      @(negedge clk_core);
+    end
+    @(negedge clk_core);
+    cfg_awvalid = 0;
+    cfg_wvalid = 0;
+    cfg_bready = 0;
+    if (held < 12) begin
+      fail($sformatf("bench: write response to 0x%02h held for %0d clk_cfg edges only", address, held));
+    end
+  endtask
+
+  // Hold read data while the master moves the read address
+  // Same plan as write_held_bus_moving, on the read channels.
+  task automatic read_held_bus_moving(input logic [7:0] address, input logic [7:0] second_address,
+                                      input logic [7:0] moving [$]);
+    int count;
+    int responses;
+    int held;
+    bit first_taken;
+    bit second_taken;
+    align_cfg();
+    count = 0;
+    responses = 0;
+    held = 0;
+    first_taken = 0;
+    second_taken = 0;
+
+    forever begin
+      // Offer the first read, move the address, then offer the second read
+      if (!first_taken) begin
+        cfg_arvalid = 1;
+        cfg_araddr = address;
+      end else if (count < 12) begin
+        cfg_arvalid = 0;
+        cfg_araddr = moving[test_random() % moving.size()];
+      end else begin
+        cfg_arvalid = !second_taken;
+        cfg_araddr = second_address;
+      end
+      cfg_rready = responses > 0 || count >= 16;
+      @(posedge clk_cfg);
+
+      // Take handshakes
+      if (cfg_rvalid && !cfg_rready) begin
+        held++;
+      end
+      if (cfg_rvalid && cfg_rready) begin
+        responses++;
+      end
+      if (cfg_arvalid && cfg_arready) begin
+        second_taken = first_taken;
+        first_taken = 1;
+      end
+      count++;
+      if (responses == 2) begin
+        break;
+      end
+      if (count > 100) begin
+        fail("reads with the bus moving did not finish");
+      end
+      @(negedge clk_core);
+    end
+    @(negedge clk_core);
+    cfg_arvalid = 0;
+    cfg_rready = 0;
+    if (held < 12) begin
+      fail($sformatf("bench: read data of 0x%02h held for %0d clk_cfg edges only", address, held));
+    end
   endtask
 
   // Core reset alone
@@ -2066,17 +2230,18 @@ module sra_stage_tb;
       wait_edges(8);
     end
 
-    // Response held when the reset comes
-    $display("reset_cfg: rst_cfg_n while a response waits for cfg_bready");
+    // Response and read data held when the reset comes
+    $display("reset_cfg: rst_cfg_n while a response waits for cfg_bready and read data for cfg_rready");
     fork
       write_transfer(OP_SELECT, 32'h4E4E4E4E, 4'hF, 0, 0, 40, 0);
+      read_transfer(EPOCH, 40, 0, data);
       begin
         wait_edges(30);
         pulse_cfg_reset(cfg_edge_after(cycle + 2), 2);
       end
     join
-    if (!last_lost) begin
-      fail("bench: the response finished before the reset");
+    if (!last_lost || !last_read_lost) begin
+      fail("bench: the response or the read data finished before the reset");
     end
     expect_register(OP_SELECT, 32'hE4E4E4E4, '1);
     traffic_steady(100);

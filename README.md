@@ -69,7 +69,7 @@ Known weaknesses:
 
 - Release 1.1's ECO is not touched-only routing in the strict sense. It routes the 158 touched nets and lets the router move untouched neighbours (14 in run U, beside the read data registers and the counters, two `clk_cfg` leaf nets among them), since with the others held the router left shorts at the new pins. The clock roots' double-spacing rule is off during the ECO's route, so new wires beside them keep the LEF's spacing, and their extraction moved `clk_core` arcs of the views by about 3.5 ps (`runs/eco_1_1.rst`).
 - Release 1.1 takes its core reset for the new register from the first net of the `rst_core_n` tree, which moved the worst setup path from +7.3 ps to +3.1 ps (`rst_core_n` to a bank write enable). A tap on a leaf of the tree was not tried.
-- The drawn mutants of the sign-off never landed on the changed lines of release 1.1, so six hand-made mutants stand in (`tests/cases/faults`). Extra draws with other seeds left two survivors in release 1.0's slave (`reset_n` held at one in `cfg_rvalid`, `write_fire` held at one in `cfg_bresp`), which are not mended, and the known `valid_b` case.
+- The drawn mutants of the sign-off never landed on the changed lines of release 1.1, so six hand-made mutants stand in (`tests/cases/faults`). Extra draws with seeds 2 and 3 left two survivors in release 1.0's slave (`reset_n` held at one in `cfg_rvalid`, `write_fire` held at one in `cfg_bresp`) and the known `valid_b` case. The bench now holds responses while the master moves the bus, and checks the five handshake outputs from the cycle in which `rst_cfg_n` falls, which the interface specification (Resets) now states. Both survivors are caught in both releases with seed 3; the `valid_b` case remains.
 
 - The 768 copy-B valid tags (`valid_b`) cannot be observed at any port when they are set too often. The live select moves to copy B only with a write to copy B, which sets its tag at the same edge, so copy B is always written before it is first read. A mutant that only sets these tags more often (held at one, or without reset) is therefore equivalent, and the tags could be removed in a later revision. A mutant that withholds a set is observable, and the last case of the `flip_edge` run catches it (`tb/README.rst`).
 - The bench accepts either outcome in the few windows that the interface leaves open (`tb/README.rst`).
