@@ -7,15 +7,20 @@ one (Stateful counter stage: interface, Registers and Scan progress). It is
 a functional ECO on release 1.0's final layout. Release 1.0's RTL, flow and
 views stay as they are, and ``make`` still rebuilds release 1.0 exactly.
 
-Release 1.1 is not yet released: its release run, a whole ``make signoff
-SIGNOFF_FLAGS=--release`` from a fresh clone, has not been made. The figures
-below come from run U, the ECO stage and sign-off of commit ``3cf1ab1`` on run
-T's final database (see the run record Release 1.1 ECO on run T's layout),
-which ended:
+Release 1.1 is signed off. Its release run, run V, is a whole ``make
+signoff SIGNOFF_FLAGS=--release`` from a fresh clone of commit ``4c9d61d``,
+which rebuilt release 1.0 to GDS, applied the ECO to it and signed off both
+(see the run record Release run of release 1.1). It ended:
 
 ::
 
-   SIGNOFF PASS sra_stage_eco1: 31 passed; not applicable: antenna, levels, record
+   SIGNOFF PASS sra_stage: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS sra_stage_eco1: 32 passed; not applicable: antenna, levels
+
+Every own check passed on both final netlists, and every view that the run
+built is byte-equal to the committed one. Run V repeated run U's ECO
+exactly (equal final netlist and DEF), so the figures below, which run U
+gave first, are run V's as well.
 
 .. list-table::
    :header-rows: 1
@@ -23,7 +28,7 @@ which ended:
 
    * - Figure
      - Limit or goal
-     - Run U
+     - Runs U and V
    * - Cells added, removed, resized, moved
      - at most 106, 0, 0, 0
      - 82, 0, 0, 0
@@ -101,11 +106,9 @@ re-issued from run T's database with the layout unchanged: the abstract and
 pin order are byte-equal, and the Liberty files differ only by the early
 arcs.
 
-What is open
-------------
+Known weaknesses
+----------------
 
-* The release run of release 1.1, with both configurations at ``SIGNOFF
-  PASS`` and ``runs/signoff.csv`` recorded from it.
 * The ECO lets the router move untouched neighbours (14 nets in run U), and
   routes beside the clock roots at the LEF's spacing rather than their
   double-spacing rule.

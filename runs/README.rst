@@ -233,18 +233,30 @@ placed design. A record of each run that decided something follows the table.
      - 49,259 placed cells
      - 55.6%
 
+   * - V release run of 1.1
+     - 192
+     - GDS and ECO (``make signoff``), SIGNOFF PASS with ``--release`` for both
+     - 0 (+7.3), 0 (+3.1)
+     - 0
+     - +5.5, +5.4 / 0
+     - 0
+     - 0
+     - 49,177 and 49,259 placed cells
+     - 55.6%
+
 A WNS of 0 means that no endpoint fails, and the worst slack is given in
 parentheses. The utilization counts cells with taps and macros over the core.
 Runs D used a provisional three-bank outline of 191.1 by 147.0 um, runs G to K
 the outline derived at 50% starting utilization from an earlier netlist
 (168.48 by 129.60 um), and runs M to T the one derived from the frozen
-netlist (170.64 by 131.76 um). Runs I to T are timed by sign-off on the
+netlist (170.64 by 131.76 um). Runs I to V are timed by sign-off on the
 extracted layout. Runs M, P, Q, R, S and T are whole ``make signoff`` runs
 from clean checkouts, and runs N and O restart run M at the ECO stage
 (``signoff_third``, ``signoff_fourth``, ``signoff_fifth``). Runs R and S
 ran one commit side by side and gave equal layouts, and run T is the release
 run (``release``). Run U is release 1.1's ECO on run T's final database
-(``eco_1_1``). DRC counts the kit deck's findings.
+(``eco_1_1``), and run V is the release run of releases 1.0 and 1.1 together
+(``release_1_1``). DRC counts the kit deck's findings.
 
 .. toctree::
 
@@ -261,3 +273,4 @@ run (``release``). Run U is release 1.1's ECO on run T's final database
    signoff_fifth
    release
    eco_1_1
+   release_1_1

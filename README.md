@@ -8,7 +8,7 @@ The die is 174.96 by 136.08 um (aspect 1.286, 23,808.6 um2) around a core of 170
 
 ## Status
 
-The current release is **release 1.0**, and it is **signed off**. Release 1.1, which adds the read-only register `SCAN_PROGRESS` by a functional ECO on release 1.0's layout, is built and passed its sign-off on a development run (run U), but **its release run has not been made, so it is not released** (`doc/release_1_1.rst`).
+The current release is **release 1.1**, and it is **signed off**, as release 1.0 is. Release 1.1 adds the read-only register `SCAN_PROGRESS` by a functional ECO on release 1.0's layout (`doc/release_1_1.rst`). Its release run, run V, is a whole `make signoff SIGNOFF_FLAGS=--release` from a fresh clone of commit `4c9d61d` with `build/` linked to an empty folder, an empty `HOME`, at 8 threads. It rebuilt release 1.0 exactly (final netlist byte-equal to run T's), applied the ECO exactly as in run U, and ended `SIGNOFF PASS sra_stage: 30 passed` and `SIGNOFF PASS sra_stage_eco1: 32 passed` with the release bars, with every own check passing on both final netlists and every built view byte-equal to `views/` and `views/1.1/` (`runs/release_1_1.rst`). Commit `0cc3297`, after the release commit, changes only the bench and the interface specification's Resets text; its `make test` passed, but no sign-off of the layout ran on it.
 
 **Release 1.0.** Run T, the release run, is a whole `make signoff SIGNOFF_FLAGS=--release` from a fresh clone of commit `cac661d` with `build/` linked to an empty folder, at 8 threads. Before its sign-off step, commit `3a09e92` (run R's recorded figures in `runs/signoff.csv`, no build input) was pulled into its checkout. It ended `SIGNOFF PASS` with the release bars (30 passed, among them `rebuilt`; frozen, antenna, levels and faults not applicable), and every own check passed (`runs/release.rst`). Its views in `views/` were re-issued at commit `8624791` with early output arcs in the timing models, written from run T's database with the layout unchanged: abstract and pin order byte-equal, model check within 0.45 ps (late) and 0.35 ps (early) of flat timing (`doc/release.rst`).
 
@@ -44,9 +44,9 @@ The figures below are from run R (commit `822006b`, the same flow), whose layout
 
 Timing that involves the register files rests on their typical-only view with a 10% derate, so it is an estimate, and so are power and IR drop, of which the register files' Liberty gives about 200 mW.
 
-**Release 1.1 (run U).** Run U is release 1.1's ECO and sign-off on run T's final database with the build inputs of commit `3cf1ab1`, at 8 threads: `eco/scan_progress.tcl` run as the ECO stage's second attempt (with the pin that stops the router's first attempt already listed; `make eco1-layout` later repeated its database byte for byte, both attempts included), then `make eco1-final eco1-handoff eco1-views eco1-report`, `signoff run signoff/sra_stage_eco1.toml --record` and `make own-signoff-eco1`. It ended `SIGNOFF PASS sra_stage_eco1: 31 passed` (antenna and levels not applicable, record written), and every own check passed (`runs/eco_1_1.rst`).
+**Release 1.1 (runs U and V).** Run U is release 1.1's ECO and sign-off on run T's final database with the build inputs of commit `3cf1ab1`, at 8 threads: `eco/scan_progress.tcl` run as the ECO stage's second attempt (with the pin that stops the router's first attempt already listed; `make eco1-layout` later repeated its database byte for byte, both attempts included), then `make eco1-final eco1-handoff eco1-views eco1-report`, `signoff run signoff/sra_stage_eco1.toml --record` and `make own-signoff-eco1`. It ended `SIGNOFF PASS sra_stage_eco1: 31 passed` (antenna and levels not applicable, record written), and every own check passed (`runs/eco_1_1.rst`). Run V, the release run, repeated it: equal final netlist and DEF, the same figures, and `runs/signoff.csv` equal to its reports to their rounding.
 
-| Target | Limit | Measured (run U) | Where | State |
+| Target | Limit | Measured (runs U and V) | Where | State |
 |---|---|---|---|---|
 | Change size | at most 106 cells added, none moved, resized or removed; at most 291 nets routed again | 82 cells added; 172 nets (158 touched, 14 neighbours) | sign-off `frozen`, `goals` | met |
 | Frozen | ports, pins, pin order, outline, placement, clock tree of release 1.0 | unchanged | sign-off `frozen` | met |
@@ -61,9 +61,9 @@ Timing that involves the register files rests on their typical-only view with a 
 
 **RTL freeze.** The RTL is frozen at commit `124e341` (the registered tag reset, the last change that the sign-off runs called for). `flow/scripts/outline.tcl` (`make outline`) on the frozen netlist gives 5,590 um2 of cells with scan flops and 5,618 um2 of macros, so 50% starting utilization at 1.3:1 is the core above, now a die-area goal of the locked limits. A later RTL change needs a reason from a report, a review or a failing test.
 
-Closed: the specification, the Murphi models (`make model`), the reference model and latency match on RTL and final netlist, the testbench (twelve runs, every mutant caught), RTL freeze, sign-off of the design (setup, hold with 5 ps kept in `func` and `shift`, slew, clocks, IR drop, routing, DRC and LVS), the hand-off views with their `[[rebuilt]]` entries and the model and abstract checks, a flow that repeats exactly at 8 threads (runs R, S and T), release 1.0 (`doc/release.rst`), early output arcs in the timing models (release 1.0's views re-issued), and release 1.1's specification, review, patches, bench, ECO and sign-off configuration, signed off on run U.
+Closed: the specification, the Murphi models (`make model`), the reference model and latency match on RTL and final netlist, the testbench (twelve runs, every mutant caught), RTL freeze, sign-off of the design (setup, hold with 5 ps kept in `func` and `shift`, slew, clocks, IR drop, routing, DRC and LVS), the hand-off views with their `[[rebuilt]]` entries and the model and abstract checks, a flow that repeats exactly at 8 threads (runs R, S, T and V), release 1.0 (`doc/release.rst`), early output arcs in the timing models (release 1.0's views re-issued), and release 1.1 (`doc/release_1_1.rst`): its specification, review, patches, bench, ECO and sign-off configuration, signed off on run U and released by run V, the release run of both releases.
 
-Open: release 1.1's release run, a whole `make signoff SIGNOFF_FLAGS=--release` from a fresh clone, with both configurations at `SIGNOFF PASS` and `runs/signoff.csv` recorded from it. Nothing is on the pending list.
+Open: nothing is on the pending list, and no target is unmet. The weaknesses below are known and left as they are.
 
 Known weaknesses:
 
