@@ -7,13 +7,12 @@ SIGNOFF_THREADS ?= 8
 # Extra flags of the whole sign-off, such as --release or --record
 SIGNOFF_FLAGS ?=
 
-.PHONY: test function coverage early early-only latency own-check-faults signoff signoff-release signoff-eco1 signoff-run own-signoff clean
+.PHONY: test function coverage early early-only latency own-check-faults signoff signoff-run own-signoff release-1.1 clean
 
-# Bench, lock, mutants and coverage of both releases
-# The goals wait for the whole sign-off, since the die-area goal needs the layout.
+# Bench, lock, mutants, coverage and the planted faults
+# The goals wait for the whole sign-off, since they need the layout.
 test:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/test
-	$(MAKE) --no-print-directory test-eco1
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench,mutants,coverage,faults --out $(SIGNOFF_OUT)/test
 
 # Bench alone, for quick work
 function:
@@ -39,19 +38,10 @@ own-check-faults: flow-check-cases final-check-cases abstract-check-cases eco-ch
 	fi
 	@echo "own-check-faults: the corrupted latency results were refused"
 
-# Whole sign-off of both releases
-# Release 1.0 is rebuilt to GDS with its views. Its sign-off then runs beside the ECO of
-# release 1.1, whose own sign-off follows.
+# Whole sign-off of the current release, from the RTL to GDS and its views
 signoff: final
 	$(MAKE) --no-print-directory handoff
-	$(MAKE) --no-print-directory -k -j 2 signoff-release signoff-eco1
-
-signoff-release:
 	$(MAKE) --no-print-directory -j 1 -k signoff-run own-signoff
-
-signoff-eco1:
-	$(MAKE) --no-print-directory -j 1 eco1
-	$(MAKE) --no-print-directory -j 1 -k signoff-run-eco1 own-signoff-eco1
 
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/sra_stage
@@ -60,6 +50,20 @@ signoff-run:
 own-signoff: latency latency-netlist scan-shift xcheck xcheck-netlist final-checks abstract-check model-check
 	$(FLOW_PROJECT)/scripts/check_kit.sh $(FLOW_KIT) $(FLOW_RESULTS)/1_2_yosys.v
 
+# Releases 1.0 and 1.1, rebuilt exactly from their release commit and signed off there
+# The commit's own make signoff rebuilds release 1.0 to GDS and applies release 1.1's ECO to
+# it. Their views stay committed in views/ and views/1.1.
+RELEASE_1_1_COMMIT := 153d4f1
+RELEASE_1_1_DIR := build/release_1_1
+release-1.1:
+	@if [ ! -d $(RELEASE_1_1_DIR) ]; then \
+	    git worktree prune && git worktree add --detach $(RELEASE_1_1_DIR) $(RELEASE_1_1_COMMIT) || exit 1; \
+	fi
+	@test "$$(git -C $(RELEASE_1_1_DIR) rev-parse --short=7 HEAD)" = $(RELEASE_1_1_COMMIT) \
+	    || { echo "release-1.1: $(RELEASE_1_1_DIR) is not at $(RELEASE_1_1_COMMIT)"; exit 1; }
+	$(MAKE) -C $(RELEASE_1_1_DIR) signoff FLOW_THREADS=$(FLOW_THREADS) SIGNOFF_THREADS=$(SIGNOFF_THREADS) \
+	    SIGNOFF_FLAGS=--release
+
 clean:
 	rm -rf build/*
 
@@ -67,4 +71,3 @@ include flow/flow.mk
 include flow/handoff.mk
 include tests/checks.mk
 include formal/model.mk
-include eco/eco.mk

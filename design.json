@@ -53,7 +53,7 @@
       "+test=scan_fifo",
       "+test=abort",
       "+test=commands",
-      "+test=axi",
+      "+test=axi,progress",
       "+test=reset_core +verilator+rand+reset+2 +verilator+seed+7",
       "+test=reset_cfg +verilator+rand+reset+2 +verilator+seed+11",
       "+test=reset_both +verilator+rand+reset+2 +verilator+seed+13",

@@ -20,7 +20,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=$(FLOW_THREADS) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: kit synth outline floorplan place place-report place-repair cts global-route route final final-report flow-check flow-check-cases flow-clean
+.PHONY: eco-check-cases kit synth outline floorplan place place-report place-repair cts global-route route final final-report flow-check flow-check-cases flow-clean
 
 # Kit copy without the withdrawn macro
 kit: $(FLOW_KIT).ready
@@ -110,3 +110,14 @@ flow-check-cases:
 
 flow-clean:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects
+
+# Router reports that the ECO's marker check must refuse, and one that it must pass
+ECO_CASES := $(FLOW_PROJECT)/tests/cases/eco
+eco-check-cases:
+	MARKERS_REPORT=$(ECO_CASES)/markers_kept.rpt $(OPENROAD) $(ECO_CASES)/markers.tcl
+	@for case in on_change on_touched_net unreadable; do \
+	    if MARKERS_REPORT=$(ECO_CASES)/markers_$$case.rpt $(OPENROAD) $(ECO_CASES)/markers.tcl; then \
+	        echo "eco-check-cases: markers_$$case was not refused"; exit 1; \
+	    fi; \
+	    echo "eco-check-cases: markers_$$case refused"; \
+	done

@@ -81,7 +81,7 @@ else
 endif
 
 # Copy the views that the top level takes, other than netlist, GDS and SPEF, for commit
-VIEWS_DIR = $(HANDOFF_PROJECT)/views
+VIEWS_DIR = $(HANDOFF_PROJECT)/views/1.2
 VIEWS = sra_stage.lef $(foreach corner,$(HANDOFF_CORNERS),sra_stage_$(corner).lib) sra_stage_pins.csv
 views: abstract-check model-check
 	@for view in $(VIEWS); do \

@@ -27,6 +27,7 @@ OP_SELECT = 0x08
 EPOCH = 0x0C
 ERRORS = 0x10
 CONFIG = 0x14
+SCAN_PROGRESS = 0x18
 
 FLIP = 1
 SCAN = 2
@@ -109,6 +110,7 @@ class Read:
     expected: int = 0
     mask: int = MASK32
     response: int = OKAY
+    bounds: list = field(default_factory=list)
 
 
 @dataclass
@@ -174,6 +176,10 @@ class SraStage:
         self.stages = [deque([(False, 0)] * (LATENCY - 1)) for _ in range(PIPES)]
         self.free_outcomes = []
         self.stats = Counter()
+        self.progress_low = [0] * PIPES
+        self.progress_high = [0] * PIPES
+        self.progress_reading = False
+        self.sampled = [False] * PIPES
 
     # update pipes
 
@@ -259,6 +265,60 @@ class SraStage:
             return None
         return 0
 
+    # scan progress
+
+    def count_progress(self, edge, requests):
+        """Count the scan reads that edge may issue; requests are the ones sampled at edge."""
+        # A cycle that begins with no request sampled lets a read be issued at the
+        # edge that ends it, once a flip's drain is over. While the scan runs, a
+        # pipe stays within its buffer depth of the indices presented.
+        if self.progress_reading:
+            for pipe in range(PIPES):
+                if not self.sampled[pipe] and not self.flip_draining(edge):
+                    self.progress_high[pipe] = min(self.progress_high[pipe] + 1, self.indices)
+            ceiling = self.progress_floor(edge + 1) + FIFO_DEPTH
+            self.progress_high = [min(high, ceiling) for high in self.progress_high]
+        self.sampled = [request.valid for request in requests]
+
+    def progress_floor(self, edge):
+        """Return the indices whose first beat was presented before edge."""
+        packet = self.current_packet()
+        if packet is None:
+            return 0
+        floor = 0
+        for number, beat in enumerate(packet.observed[:2 * self.indices]):
+            if beat.first > edge - 1:
+                break
+            if packet.abort_edge is not None and beat.first > packet.abort_edge - 1:
+                break
+            floor = number // 2 + 1
+        return floor
+
+    def read_progress(self, read):
+        """Judge SCAN_PROGRESS: exact bytes where low and high bounds meet, bounds elsewhere."""
+        floor = self.progress_floor(read.accept_edge)
+        read.expected = 0
+        read.mask = 0
+        read.bounds = []
+        for pipe in range(PIPES):
+            low = max(self.progress_low[pipe], floor)
+            high = self.progress_high[pipe]
+            if low == high:
+                read.expected |= low << 8 * pipe
+                read.mask |= 0xFF << 8 * pipe
+            else:
+                read.bounds.append((pipe, low, high))
+
+        # take the count from the block's answer where it lies within the bounds
+        seen = getattr(read, "seen", None)
+        if seen is None or seen[1] != OKAY:
+            return
+        for pipe in range(PIPES):
+            value = seen[0] >> 8 * pipe & 0xFF
+            if max(self.progress_low[pipe], floor) <= value <= self.progress_high[pipe]:
+                self.progress_low[pipe] = value
+                self.progress_high[pipe] = value
+
     # commands
 
     def write(self, write, observed_packets):
@@ -313,6 +373,7 @@ class SraStage:
         # perform in order
         if commands & ABORT:
             self.abort(edge)
+            self.progress_reading = False
         if commands & FLIP:
             self.epoch = (self.epoch + 1) & MASK32
             self.flip_edges.append(edge)
@@ -325,6 +386,9 @@ class SraStage:
             packet.beats = snapshot_beats(snapshot, self.indices)
             self.packets.append(packet)
             self.stats["full"] += 1
+            self.progress_low = [0] * PIPES
+            self.progress_high = [0] * PIPES
+            self.progress_reading = True
 
     def abort(self, edge):
         packet = self.current_packet()
@@ -404,6 +468,8 @@ class SraStage:
             read.mask = mask
         elif address == CONFIG:
             read.expected = CONFIG_VALUE
+        elif address == SCAN_PROGRESS:
+            self.read_progress(read)
         else:
             read.expected = 0
             read.response = SLVERR
@@ -426,7 +492,9 @@ def replay(cycles, writes, reads, observed_packets, indices=INDICES):
     cycle 0 (the first cycle after the core reset). writes and reads carry the
     edges that the block's AXI4-Lite slave chose, since the specification times
     every register effect from those edges. observed_packets holds the beats the
-    block presented, which decide the outcome of an ABORT.
+    block presented, which decide the outcome of an ABORT and bound SCAN_PROGRESS.
+    A read that carries the block's answer in read.seen fixes the scan progress
+    count where the bounds leave it open.
     """
     model = SraStage(indices)
     prediction = Prediction(writes=writes, reads=reads)
@@ -456,6 +524,7 @@ def replay(cycles, writes, reads, observed_packets, indices=INDICES):
         for pipe, (valid, result) in enumerate(outputs):
             if valid:
                 prediction.responses.append((pipe, edge, result))
+        model.count_progress(edge, requests)
         for write in commands.get(edge, []):
             model.write(write, observed_packets)
 

@@ -38,7 +38,8 @@ module sra_config #(
   input  logic        draining,
   input  logic        packet_open,
   input  logic [31:0] epoch_count,
-  input  logic [5:0]  errors
+  input  logic [5:0]  errors,
+  input  logic [31:0] scan_progress
 );
 
   localparam logic [1:0] OKAY = 2'b00;
@@ -50,6 +51,7 @@ module sra_config #(
   localparam logic [5:0] EPOCH = 6'h03;
   localparam logic [5:0] ERRORS = 6'h04;
   localparam logic [5:0] CONFIG = 6'h05;
+  localparam logic [5:0] SCAN_PROGRESS = 6'h06;
 
   localparam logic [31:0] CONFIG_VALUE = {4'd0, 4'd4, 4'd6, 4'd4, 16'(INDICES)};
 
@@ -227,6 +229,7 @@ module sra_config #(
       EPOCH:     read_value = epoch_count;
       ERRORS:    read_value = {26'd0, errors};
       CONFIG:    read_value = CONFIG_VALUE;
+      SCAN_PROGRESS: read_value = core_reset_n ? scan_progress : '0;
       default:   read_mapped = 1'b0;
     endcase
   end

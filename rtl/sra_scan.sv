@@ -18,6 +18,7 @@ module sra_scan #(
   input  logic [3:0]                       slot_free,
   output logic [3:0]                       issue,
   output logic [3:0][INDEX_BITS-1:0]       index,
+  output logic [3:0][7:0]                  progress,
   input  logic [3:0][2:0]                  in_flight,
   input  logic [3:0]                       push,
   input  logic [3:0][63:0]                 push_data,
@@ -50,6 +51,7 @@ module sra_scan #(
                          && issued != (INDEX_BITS + 1)'(INDICES)
                          && reserved < 3'(DEPTH);
     assign index[pipe] = issued[INDEX_BITS-1:0];
+    assign progress[pipe] = 8'(issued);
 
     always_ff @(posedge clock) begin
       if (!reset_n || start) begin

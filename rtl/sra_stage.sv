@@ -118,6 +118,7 @@ module sra_stage #(
   logic        acknowledge;
   logic        refused;
   logic        scan_busy;
+  logic [31:0] scan_progress;
   logic        draining;
   logic        packet_open;
   logic [31:0] epoch_count;
@@ -158,7 +159,8 @@ module sra_stage #(
     .draining      (draining),
     .packet_open   (packet_open),
     .epoch_count   (epoch_count),
-    .errors        (errors)
+    .errors        (errors),
+    .scan_progress (scan_progress)
   );
 
   // Core control
@@ -213,6 +215,7 @@ module sra_stage #(
     .slot_free   (scan_slot_free),
     .issue       (scan_issue),
     .index       (scan_index),
+    .progress    (scan_progress),
     .in_flight   (scan_in_flight),
     .push        (scan_push),
     .push_data   (scan_data),

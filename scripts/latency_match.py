@@ -3,6 +3,7 @@
 
 import argparse
 import random
+from collections import Counter
 import re
 import shutil
 import subprocess
@@ -41,18 +42,26 @@ MAX_ONLY = range(100, 116)
 
 # Register traffic of the workload: cycle, access, offset, data, strobe.
 SCHEDULE = [
+    (100, "R", model.SCAN_PROGRESS, 0, 0),
     (150, "W", model.OP_SELECT, 0x00934E1B, 0x7),
     (200, "R", model.CONFIG, 0, 0),
     (240, "R", model.OP_SELECT, 0, 0),
     (280, "R", model.EPOCH, 0, 0),
     (320, "W", model.CTRL, model.FLIP | model.SCAN, 0x1),
     (321, "W", model.CTRL, model.ABORT, 0x1),
+    (340, "R", model.SCAN_PROGRESS, 0, 0),
     (380, "R", model.EPOCH, 0, 0),
+    (400, "R", model.SCAN_PROGRESS, 0, 0),
     (420, "W", model.CTRL, model.SCAN, 0x1),
+    (520, "R", model.SCAN_PROGRESS, 0, 0),
+    (640, "R", model.SCAN_PROGRESS, 0, 0),
     (700, "W", model.CTRL, model.FLIP, 0x1),
     (760, "W", model.CTRL, model.SCAN, 0x1),
+    (800, "R", model.SCAN_PROGRESS, 0, 0),
     (820, "W", model.CTRL, model.ABORT | model.FLIP, 0x1),
+    (850, "R", model.SCAN_PROGRESS, 0, 0),
     (880, "R", model.STATUS, 0, 0),
+    (910, "R", model.SCAN_PROGRESS, 0, 0),
     (940, "R", model.ERRORS, 0, 0),
     (1000, "W", model.ERRORS, 0x10, 0x1),
     (1040, "R", model.ERRORS, 0, 0),
@@ -67,9 +76,13 @@ SCHEDULE = [
     (1440, "R", model.ERRORS, 0, 0),
     (1480, "W", model.ERRORS, 0x3F, 0xE),
     (1520, "R", model.ERRORS, 0, 0),
+    (2600, "R", model.SCAN_PROGRESS, 0, 0),
     (2700, "W", model.CTRL, model.FLIP | model.SCAN, 0x1),
     (2760, "R", model.STATUS, 0, 0),
+    (2900, "R", model.SCAN_PROGRESS, 0, 0),
     (3000, "W", model.CTRL, model.SCAN, 0x1),
+    (3040, "R", model.SCAN_PROGRESS, 0, 0),
+    (4000, "R", model.SCAN_PROGRESS, 0, 0),
     (5000, "R", model.STATUS, 0, 0),
     (5040, "R", model.ERRORS, 0, 0),
     (5080, "W", model.ERRORS, 0x3F, 0x1),
@@ -77,24 +90,34 @@ SCHEDULE = [
     (5200, "W", model.OP_SELECT, 0xE4E4E4E4, 0xF),
     (5300, "W", model.CTRL, model.FLIP, 0x1),
     (5301, "W", model.CTRL, model.FLIP, 0x1),
+    (5340, "R", model.SCAN_PROGRESS, 0, 0),
     (5360, "W", model.CTRL, model.SCAN, 0x1),
+    (5600, "R", model.SCAN_PROGRESS, 0, 0),
+    (6000, "R", model.SCAN_PROGRESS, 0, 0),
     (6300, "R", model.STATUS, 0, 0),
     (6400, "W", model.CTRL, model.ABORT, 0x1),
+    (6420, "R", model.SCAN_PROGRESS, 0, 0),
     (6460, "R", model.STATUS, 0, 0),
+    (6500, "R", model.SCAN_PROGRESS, 0, 0),
     (6520, "W", model.CTRL, model.FLIP, 0x1),
     (6560, "W", model.CTRL, model.SCAN, 0x1),
+    (6620, "R", model.SCAN_PROGRESS, 0, 0),
     (6700, "R", model.ERRORS, 0, 0),
     (6740, "W", model.CTRL, model.FLIP, 0x1),
     (6741, "W", model.CTRL, model.SCAN, 0x1),
     (6800, "W", model.OP_SELECT, 0x0000FF00, 0x2),
+    (7000, "R", model.SCAN_PROGRESS, 0, 0),
     (8000, "W", model.OP_SELECT, 0x0000AA00, 0x2),
+    (8500, "R", model.SCAN_PROGRESS, 0, 0),
     (9000, "W", model.CTRL, model.ABORT, 0x1),
+    (9060, "R", model.SCAN_PROGRESS, 0, 0),
     (9100, "R", model.ERRORS, 0, 0),
     (9120, "R", model.EPOCH, 0, 0),
     (9140, "R", model.STATUS, 0, 0),
     (9160, "R", model.OP_SELECT, 0, 0),
     (9180, "R", model.CONFIG, 0, 0),
-    (9200, "W", 0x18, 0x1, 0xF),
+    (9200, "W", model.SCAN_PROGRESS, 0x1, 0xF),
+    (9240, "R", model.SCAN_PROGRESS, 0, 0),
 ]
 
 # Stretches with backpressure or long idle runs: first cycle, end cycle.
@@ -537,12 +560,19 @@ def compare(trace_path, observed, ready):
         if write.expected is not None and write.expected != write.observed:
             differences.append(f"write: offset {write.address:#04x} data {write.data:#x} strobe {write.strobe:#x} at edge {write.response_edge} expected response {write.expected}, seen {write.observed}")
     partial = 0
+    progress = Counter()
     for read in reads:
         data, response = read.seen
         if read.mask != model.MASK32:
             partial += 1
-        if response != read.response or (data ^ read.expected) & read.mask:
-            differences.append(f"read: offset {read.address:#04x} accepted at edge {read.accept_edge} expected {read.expected:#010x} (mask {read.mask:#010x}) response {read.response}, seen {data:#010x} response {response}")
+        outside = [f"byte {pipe} in {low} to {high}" for pipe, low, high in read.bounds if not low <= data >> 8 * pipe & 0xFF <= high]
+        if response != read.response or (data ^ read.expected) & read.mask or outside:
+            bounds = f", {', '.join(outside)}" if outside else ""
+            differences.append(f"read: offset {read.address:#04x} accepted at edge {read.accept_edge} expected {read.expected:#010x} (mask {read.mask:#010x}{bounds}) response {read.response}, seen {data:#010x} response {response}")
+        if read.address & 0xFC == model.SCAN_PROGRESS:
+            progress["reads"] += 1
+            progress["bounded"] += len(read.bounds)
+            progress["exact"] += model.PIPES - len(read.bounds)
 
     # compare snapshot packets
     sent = [packet for packet in prediction.packets if packet.sent]
@@ -572,7 +602,7 @@ def compare(trace_path, observed, ready):
 
     return differences, prediction, dict(
         responses=len(observed.responses), writes=len(writes), reads=len(reads), partial=partial,
-        packets=len(packets), beats=beats, snapshot=snapshot_cycles)
+        packets=len(packets), beats=beats, snapshot=snapshot_cycles, progress=progress)
 
 
 def coverage(cycles, prediction):
@@ -652,6 +682,8 @@ def main():
     for text in prediction.free_outcomes:
         say(f"free outcome: {text}")
     say(f"snapshot cycles with snap_tready high: {counts['snapshot'] or 'none measured'}")
+    progress = counts["progress"]
+    say(f"SCAN_PROGRESS: {progress['reads']} reads, {progress['exact']} bytes exact, {progress['bounded']} bytes within bounds")
     verdict = "PASS" if not differences else "FAIL"
     say(f"{verdict}: {counts['responses']} responses, {counts['writes']} writes, {counts['reads']} reads ({counts['partial']} partly judged), "
         f"{counts['packets']} packets, {counts['beats']} beats, {len(prediction.free_outcomes)} free outcomes, "

@@ -58,6 +58,7 @@ module sra_stage_scoreboard #(
   localparam int STATUS = 0;
   localparam int EPOCH = 1;
   localparam int ERRORS = 2;
+  localparam int SCAN_PROGRESS = 6;
 
   // Edge count
   int cycle;
@@ -103,6 +104,28 @@ module sra_stage_scoreboard #(
   int uncertain_until;
   int last_request_edge;
   logic [31:0] strict_mask [3];
+
+  // Scan progress model
+  // Each pipe's count after an edge lies between a low bound, raised by the indices whose first beat was presented,
+  // and a high bound, raised by the idle cycles of the scan and held within 4 of those indices. slots counts the
+  // idle cycles, so that a read that fixes the count can carry a new high bound forward. A SCAN or ABORT cut by
+  // rst_cfg_n leaves the high bound open until a read.
+  logic [3:0] request_at [HISTORY];
+  int progress_low [4];
+  int progress_high [4];
+  int progress_slots [4];
+  int progress_floor;
+  bit progress_known;
+  bit progress_reading;
+  bit progress_open;
+  int progress_generation;
+  int progress_scan_edge;
+  int progress_abort_edge;
+  int progress_low_at [4][HISTORY];
+  int progress_high_at [4][HISTORY];
+  int progress_slots_at [4][HISTORY];
+  bit progress_known_at [HISTORY];
+  int progress_generation_at [HISTORY];
 
   // Register history by cycle
   // Each cycle keeps the register values, the bits that may read either way and the bits changed by a
@@ -243,6 +266,9 @@ module sra_stage_scoreboard #(
       cfg_edge_at[x] = 0;
       history_cycle[x] = NEVER;
       open_in_cycle[x] = 0;
+      request_at[x] = '0;
+      progress_known_at[x] = 0;
+      progress_generation_at[x] = 0;
     end
     for (int p = 0; p < 4; p++) begin
       for (int k = 0; k < 8; k++) begin
@@ -256,7 +282,17 @@ module sra_stage_scoreboard #(
       end
       range_event_edge[p] = NEVER;
       dma_sample[p] = '0;
+      progress_low[p] = 0;
+      progress_high[p] = INDICES;
+      progress_slots[p] = 0;
     end
+    progress_floor = 0;
+    progress_known = 0;
+    progress_reading = 0;
+    progress_open = 0;
+    progress_generation = 0;
+    progress_scan_edge = NEVER;
+    progress_abort_edge = NEVER;
     for (int b = 0; b < 6; b++) begin
       errors_unknown_since[b] = NEVER;
     end
@@ -468,6 +504,7 @@ module sra_stage_scoreboard #(
       scan_busy_value = 1;
       scan_busy_unknown = 0;
       strict_mask[STATUS][0] = 1;
+      progress_scan_edge = flip_edge;
     end
   endtask
 
@@ -475,6 +512,7 @@ module sra_stage_scoreboard #(
   task automatic perform_abort(input int abort_edge);
     bit running;
     running = scan_busy_value || scan_busy_unknown;
+    progress_abort_edge = abort_edge;
 
     // Close or drop the packet unless its last index was presented
     if (stream_active && close_mode == 0 && max_presented < BEATS - 2) begin
@@ -579,11 +617,17 @@ module sra_stage_scoreboard #(
       5: expected = CONFIG_VALUE;
       default: expected = '0;
     endcase
-    if (offset <= 5 && response != OKAY) begin
+    if (offset <= SCAN_PROGRESS && response != OKAY) begin
       fail($sformatf("read of offset 0x%02h: response %0d, expected OKAY", address, response));
     end
-    if (offset > 5 && response != SLVERR) begin
+    if (offset > SCAN_PROGRESS && response != SLVERR) begin
       fail($sformatf("read of unmapped offset 0x%02h: response %0d, expected SLVERR", address, response));
+    end
+
+    // Compare SCAN_PROGRESS against its bounds
+    if (offset == SCAN_PROGRESS) begin
+      check_progress(address, accept_edge, data);
+      return;
     end
 
     // Compare fixed registers
@@ -627,6 +671,134 @@ module sra_stage_scoreboard #(
         end
       end
     end
+  endtask
+
+  // Advance the scan progress model over edge x
+  // A cycle in which no request of a pipe is sampled lets a read be issued at the edge that ends it, so edge x
+  // can count a read when edge x - 1 sampled no request. A flip's drain holds the reads off up to edge F + 6.
+  // The count of edge x is taken before a command performed at x, so a read issued at an ABORT edge counts and
+  // one at a SCAN edge does not.
+  task automatic progress_step(input int x);
+    if (!core_seen || x < core_first_edge) begin
+      return;
+    end
+    if (core_reset_at[x % HISTORY]) begin
+      for (int p = 0; p < 4; p++) begin
+        progress_low[p] = 0;
+        progress_high[p] = 0;
+        progress_slots[p] = 0;
+      end
+      progress_floor = 0;
+      progress_known = 1;
+      progress_reading = 0;
+      progress_open = 0;
+      progress_generation++;
+      return;
+    end
+
+    // Count the idle cycles of a running scan
+    if (progress_reading && x - drain_edge > 6) begin
+      for (int p = 0; p < 4; p++) begin
+        if (!request_at[(x - 1) % HISTORY][p]) begin
+          progress_slots[p]++;
+          if (progress_high[p] < INDICES) begin
+            progress_high[p]++;
+          end
+        end
+      end
+    end
+
+    // Apply the commands of the edge
+    if (progress_abort_edge == x) begin
+      progress_reading = 0;
+    end
+    if (progress_scan_edge == x) begin
+      for (int p = 0; p < 4; p++) begin
+        progress_low[p] = 0;
+        progress_high[p] = 0;
+        progress_slots[p] = 0;
+      end
+      progress_floor = 0;
+      progress_reading = 1;
+      progress_generation++;
+    end
+    if (progress_open) begin
+      for (int p = 0; p < 4; p++) begin
+        progress_high[p] = INDICES;
+      end
+    end
+  endtask
+
+  // Raise the low bounds for a presented beat
+  // Beat 2i comes from the stream register, which then holds index i of every pipe.
+  task automatic progress_beat(input int beat);
+    if (progress_floor < beat / 2 + 1) begin
+      progress_floor = beat / 2 + 1;
+    end
+    for (int p = 0; p < 4; p++) begin
+      if (progress_low[p] < progress_floor) begin
+        progress_low[p] = progress_floor;
+      end
+      if (progress_high[p] < progress_low[p] && !progress_open) begin
+        fail($sformatf("snapshot beat %0d presented after %0d idle cycles of pipe %0d in the scan", beat,
+                       progress_high[p], p));
+      end
+    end
+  endtask
+
+  // Check a SCAN_PROGRESS read and fix the count from it
+  task automatic check_progress(input logic [7:0] address, input int accept_edge, input logic [31:0] data);
+    int x;
+    int slot;
+    int seen;
+    int low;
+    int high;
+
+    // Expect zero at an edge in core reset
+    if (core_reset_at[accept_edge % HISTORY]) begin
+      if (data != '0) begin
+        fail($sformatf("read of offset 0x%02h accepted at %0d in core reset: 0x%08h, expected 0", address,
+                       accept_edge, data));
+      end
+      return;
+    end
+
+    // Skip a read whose cycle is not modelled
+    x = accept_edge - 1;
+    slot = x % HISTORY;
+    if (history_cycle[slot] != x || !progress_known_at[slot] || x <= uncertain_until) begin
+      return;
+    end
+
+    // Compare every byte with its bounds
+    for (int p = 0; p < 4; p++) begin
+      seen = int'(data[8*p +: 8]);
+      low = progress_low_at[p][slot];
+      high = progress_high_at[p][slot];
+      if (trace) begin
+        $display("trace %0d: SCAN_PROGRESS pipe %0d reads %0d, bounds %0d to %0d", cycle, p, seen, low, high);
+      end
+      if (seen < low || seen > high) begin
+        fail($sformatf("read of offset 0x%02h accepted at %0d: 0x%08h, pipe %0d reads %0d, expected %0d to %0d",
+                       address, accept_edge, data, p, seen, low, high));
+      end
+    end
+
+    // Carry the fixed count forward
+    if (progress_generation_at[slot] != progress_generation) begin
+      return;
+    end
+    for (int p = 0; p < 4; p++) begin
+      seen = int'(data[8*p +: 8]);
+      high = seen + progress_slots[p] - progress_slots_at[p][slot];
+      if (progress_low[p] < seen) begin
+        progress_low[p] = seen;
+      end
+      if (progress_high[p] > high) begin
+        progress_high[p] = (high < INDICES) ? high : INDICES;
+      end
+    end
+    progress_open = 0;
   endtask
 
   // Process the stream at edge e (cycle e - 1 and the handshake at e)
@@ -675,6 +847,7 @@ module sra_stage_scoreboard #(
         if (beat > max_presented) begin
           max_presented = beat;
         end
+        progress_beat(beat);
         // Let scan busy read either way near the end, because the last index may already sit in a FIFO of
         // four entries or in the packer while an earlier index is presented.
         if (beat >= 2 * (INDICES - 7) && scan_busy_value) begin
@@ -748,6 +921,16 @@ module sra_stage_scoreboard #(
       history_strict[r][slot] = strict_mask[r];
       strict_mask[r] = '0;
     end
+    for (int p = 0; p < 4; p++) begin
+      if (progress_reading && !progress_open && progress_high[p] > progress_floor + 4) begin
+        progress_high[p] = progress_floor + 4;
+      end
+      progress_low_at[p][slot] = progress_low[p];
+      progress_high_at[p][slot] = progress_high[p];
+      progress_slots_at[p][slot] = progress_slots[p];
+    end
+    progress_known_at[slot] = progress_known;
+    progress_generation_at[slot] = progress_generation;
   endtask
 
   // Reset the core side of the model
@@ -777,6 +960,7 @@ module sra_stage_scoreboard #(
     cfg_edge = clk_cfg;
     core_reset_at[t % HISTORY] = !rst_core_n;
     cfg_edge_at[t % HISTORY] = cfg_edge;
+    request_at[t % HISTORY] = update_valid;
     if (!rst_core_n && !core_seen) begin
       core_seen = 1;
       core_first_edge = t;
@@ -846,6 +1030,9 @@ module sra_stage_scoreboard #(
           lost_strobe = write_strobe;
           lost_held_edge = write_held_edge;
           uncertain_until = t + 16;
+          if (write_address[7:2] == 0 && write_data[2:1] != 0) begin
+            progress_open = 1;
+          end
           if (last_request_edge >= write_held_edge) begin
             fail("bench: update sampled while a command cut by rst_cfg_n has an open edge");
           end
@@ -954,6 +1141,11 @@ module sra_stage_scoreboard #(
       end
     end
     pending_range = '0;
+
+    // Advance scan progress over edge t - 2
+    if (t >= 2) begin
+      progress_step(t - 2);
+    end
 
     // Process the stream of edge t - 1
     if (core_seen && t - 2 >= core_first_edge) begin

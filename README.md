@@ -8,6 +8,8 @@ The die is 174.96 by 136.08 um (aspect 1.286, 23,808.6 um2) around a core of 170
 
 ## Status
 
+**Release 1.2 is in progress and not signed off.** It is a new implementation of release 1.1's function for lower power, with the same ports, pins, pin order and outline: the register files' clocks gated and their arrival planned (`doc/plan.rst`, Clocks, resets and modes). The main tree is now release 1.2's source: release 1.1's RTL and reference model are folded into `rtl/` and `model/`, and the bench is release 1.1's, now locked. No layout of release 1.2 has been built yet, so every figure below is of release 1.0 or 1.1. Releases 1.0 and 1.1 are rebuilt exactly from their release commit `153d4f1` and signed off by `make release-1.1`, and their views stay in `views/` and `views/1.1/`.
+
 The current release is **release 1.1**, and it is **signed off**, as release 1.0 is. Release 1.1 adds the read-only register `SCAN_PROGRESS` by a functional ECO on release 1.0's layout (`doc/release_1_1.rst`). Its release run, run V, is a whole `make signoff SIGNOFF_FLAGS=--release` from a fresh clone of commit `4c9d61d` with `build/` linked to an empty folder, an empty `HOME`, at 8 threads. It rebuilt release 1.0 exactly (final netlist byte-equal to run T's), applied the ECO exactly as in run U, and ended `SIGNOFF PASS sra_stage: 30 passed` and `SIGNOFF PASS sra_stage_eco1: 32 passed` with the release bars, with every own check passing on both final netlists and every built view byte-equal to `views/` and `views/1.1/` (`runs/release_1_1.rst`). Commit `0cc3297`, after the release commit, changes only the bench and the interface specification's Resets text; its `make test` passed, but no sign-off of the layout ran on it.
 
 **Release 1.0.** Run T, the release run, is a whole `make signoff SIGNOFF_FLAGS=--release` from a fresh clone of commit `cac661d` with `build/` linked to an empty folder, at 8 threads. Before its sign-off step, commit `3a09e92` (run R's recorded figures in `runs/signoff.csv`, no build input) was pulled into its checkout. It ended `SIGNOFF PASS` with the release bars (30 passed, among them `rebuilt`; frozen, antenna, levels and faults not applicable), and every own check passed (`runs/release.rst`). Its views in `views/` were re-issued at commit `8624791` with early output arcs in the timing models, written from run T's database with the layout unchanged: abstract and pin order byte-equal, model check within 0.45 ps (late) and 0.35 ps (early) of flat timing (`doc/release.rst`).
@@ -89,18 +91,15 @@ The project needs the machine's `signoff` command (its sign-off), OpenROAD-flow-
 
 | Command | What it does |
 |---|---|
-| `make test` | The test command: lock, design, bench, coverage and mutants through `signoff run`, for release 1.0 and then release 1.1 (`make test-eco1`); the goals are judged by `make signoff`, since they need the layout |
+| `make test` | The test command: lock, design, bench, coverage, mutants and the planted faults through `signoff run`; the goals are judged by `make signoff`, since they need the layout |
 | `make latency` | Latency match of the RTL against the reference model |
 | `make model` | Murphi models (outside CI, about a minute) |
 | `make synth`, `make floorplan`, `make place` | Flow stages into `build/flow/` |
 | `make flow-check` | CI's flow through global placement, with the placement and floorplan checks |
 | `make early` | `signoff run --early` on the globally placed database |
 | `make final` | The flow from RTL to GDS, with the ECO stage on the routed design (`flow/scripts/eco.tcl`, `eco_final.tcl`) |
-| `make signoff` | Rebuild release 1.0 to GDS and write its views, then run its sign-off and own checks beside release 1.1's ECO, views, sign-off and own checks; `SIGNOFF_FLAGS=--release` runs the release sign-off of both |
-| `make eco-source` | Release 1.1's sources: the patches in `eco/` applied to a copy of release 1.0's in `build/eco1/src` |
-| `make latency-eco1` | Latency match of release 1.1's RTL against its reference model |
-| `make eco1` | Release 1.1 from release 1.0's final database: resynthesis of the patched RTL, the ECO (`eco/scan_progress.tcl`), the final report, GDS and hand-off views in `build/eco1/` |
-| `make eco1-views`, `make eco1-report` | Release 1.1's views into `views/1.1/`; the picture of the ECO's cells |
+| `make signoff` | Build the current release to GDS with its views, then run its sign-off and own checks; `SIGNOFF_FLAGS=--release` runs the release sign-off |
+| `make release-1.1` | Rebuild releases 1.0 and 1.1 exactly from their release commit `153d4f1` in a worktree under `build/`, and run that commit's whole release sign-off of both (outside CI, about three hours at 8 threads) |
 | `make handoff` | LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode, GDS and pin order in `build/handoff/` |
 | `make abstract-check`, `make model-check` | The abstract's pin and obstruction layers; the Liberty models against flat port timing at SS and FF |
 | `make latency-netlist` | Latency match of the final netlist against the reference model |
@@ -108,4 +107,4 @@ The project needs the machine's `signoff` command (its sign-off), OpenROAD-flow-
 | `make final-report` | Routed timing and clock figures at each corner, and the layout pictures |
 | `make own-check-faults` | Shows that the project's own checks refuse their bad inputs |
 
-`build/` may be a link to a folder elsewhere. `.ci/run` runs the test command, the latency match of both releases, the flow through global placement, the early sign-off and the bad-input cases.
+`build/` may be a link to a folder elsewhere. `.ci/run` runs the test command, the latency match, the flow through global placement, the early sign-off and the bad-input cases.
