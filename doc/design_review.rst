@@ -247,3 +247,191 @@ specification, Resets.
      - The five handshake outputs are named as gated by ``rst_cfg_n``, low
        from the moment it falls. The RTL already did so.
      - ``test=reset_cfg``, ``test=axi``
+
+Review of the gated register file clocks
+----------------------------------------
+
+The register file clock gates of release 1.2 (specification, Clocks, resets
+and modes) were reviewed by working each case edge by edge through the plan,
+the pipe's RTL and the register file's model and views, with the enable
+counts below taken from the twelve bench runs on a copy of the model that
+counts them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - A request reads its word at the edge at which the request three
+       ahead writes it (edge 6 of the earlier one). Both gates pass that
+       edge, because both enables were launched at edge 5, and the model
+       returns the inverted word.
+     - none
+     - None needed. The compare against R6 clears every bank select in
+       that cycle, so R3 takes the R6 value and no bank data. The gates
+       pass the same edges as before. The workload has 1,193 such reads.
+     - ``test=hazards``, ``test=workload``
+   * - G2
+     - Updates of one index at distances 1 to 4. At distances 1 to 3 the
+       later read misses the earlier writes, and at distance 4 it reads at
+       the edge after the write.
+     - none
+     - None needed. The compares against R4, R5 and R6 clear the selects at
+       distances 1 to 3, and the newest match wins. At distance 4 the write
+       gate passed the write edge one cycle before the read. A first-ever
+       read has a clear valid tag, so its read gate stays shut and its
+       select low.
+     - ``test=hazards``, ``test=random``
+   * - G3
+     - A scan read in an idle cycle *n*. ``scan_issue`` in cycle *n* + 1
+       sets ``bank_read_enable`` at edge *n* + 2, the read gate passes edge
+       *n* + 3, and ``macro_select`` is set at that edge.
+     - none
+     - None needed. The frozen copy's valid tag qualifies the enable, so an
+       invalid copy gets no edge and reads zero. The gate loads only the
+       register's output, so the worst setup path of run V at SS (+4.0 ps,
+       ``scan.pipes[1].issued[0]`` to ``bank_read_enable[2]``) keeps its
+       slack.
+     - ``test=scan_fifo``, ``test=workload``, ``test=abort``
+   * - G4
+     - ``FLIP`` and ``SCAN`` performed together at edge *F*, with the last
+       write of the closing epoch at *F* + 5.
+     - none
+     - None needed. The drain holds ``scan_issue`` low until cycle *F* + 6,
+       so the first scan enable is set at *F* + 7 and the first scan read
+       edge is *F* + 8. The gates pass the same edges as the enables.
+     - ``test=flip_edge``, ``test=axi,progress``
+   * - G5
+     - A core reset in traffic, first sampled low at edge *R* and released
+       at edge *E*, and the first cycle after it.
+     - none
+     - None needed. At *R* the gates still pass the read and write launched
+       at *R* - 1, as the ungated clocks did, and the write holds a correct
+       value of a request that gets no response. ``macro_select`` clears at
+       *R*. Both enables are low after edges *R* to *E*, because the cycle
+       before *E* has R1 and the scan engine empty, so no gate passes an
+       edge from *R* + 1 to *E* + 1. The tags clear at *R* + 1 to *E*, so
+       each read after the reset stays disabled until a write has set its
+       valid tag, and no stale read data is used.
+     - ``test=reset_core``, ``test=reset_both``, ``test=random``
+   * - G6
+     - Scan shift with ``scan_en`` high, and capture cycles with it low
+       between shifts.
+     - none
+     - None needed. With ``SE`` high the gates pass every edge, as the
+       ungated clocks of release 1.1 did, and the register files take
+       shifted enables, addresses and data. Their contents are undefined
+       after shifting in both releases, and a core reset clears the tags.
+       In a capture cycle a gate passes the edge only when the shifted
+       enable that the register file samples is high. Sign-off holds
+       ``scan_en`` at one in ``shift`` and times the gated pins, and the
+       flow leaves it free.
+     - sign-off ``slack`` in ``shift`` at FF, scan shift check on the final
+       netlist
+   * - G7
+     - The gate's enable against the gated edge, with the gate's clock pin
+       ahead of the register file pin by the gate's own delay (96 ps at TT,
+       146 ps at SS and 68 ps at FF for an ``ICGx1`` on 26 fF).
+     - none
+     - None needed. At SS the enable has the period less the 30 ps
+       uncertainty, the gate's delay, the offset, a clock to output and
+       40 to 50 ps of gate setup, about 660 ps less the offset. At FF it
+       changes at least a clock to output, the offset and 68 ps after the
+       gate's edge, against a hold constraint of -9 to -25 ps.
+     - sign-off ``slack`` (gating) at SS and FF
+   * - G8
+     - The saving comes from the view alone, which charges 1.345 pJ on
+       every rising and falling clock edge with no enable condition. The
+       workload enables 23,538 reads and 23,411 writes in 6,461 cycles
+       (7.27 of 48 clock pins a cycle), which cuts the clock pins from
+       136.9 mW to 20.7 mW. A real register file that charged 10% of that
+       energy for a disabled edge would save 11.6 mW, not 116 mW.
+     - medium
+     - State the saving as the view's, and ask the memory release for the
+       energy of a disabled edge. The workload matters little, since at
+       most one read and one write port of a pipe are enabled in a cycle,
+       which caps the gated pins at 22.8 mW for any traffic. Read data
+       while ``ren_in`` is low does not matter, because no select takes a
+       bank that was not read.
+     - sign-off ``power`` on ``test=workload``, a figure with no limit
+   * - G9
+     - A read of ``rdata_out`` from a bank whose read was not enabled, and
+       the claim that read data and contents are unchanged.
+     - none
+     - None needed. ``macro_select`` is ``bank_read_enable`` registered at
+       the read edge, and ``read_data`` takes only selected banks, so
+       neither the forwarding nor ``scan_data`` sees another bank. The model
+       changes ``rdata_out`` and its words only at an edge with the port's
+       enable high. With the gates, all twelve runs pass with the same
+       enable counts as without them, and each clock pin rises once per
+       enabled access.
+     - every bench run
+   * - G10
+     - An enable or ``scan_en`` that changes while the gate's clock is
+       high.
+     - none
+     - None needed. The latch is shut while the clock is high, and the
+       gate's output is low while the clock is low. With the gate's clock
+       early, the enables change in its high phase.
+     - sign-off ``slack`` (gating), ``gatesim``
+   * - G11
+     - A gate that only adds or removes edges on an idle register file
+       changes no port, because the register file ignores an edge with its
+       enable low. A copy with every bank gate held open passes all twelve
+       runs. A drawn mutant that opens one bank's gate cannot be caught, so
+       sign-off must prove it equivalent or set it aside as a change of a
+       register file's pins while idle, or it stays a survivor.
+     - low
+     - Check that each register file clock pin rises as often as its
+       enable is sampled high in the workload's activity (23,538 read and
+       23,411 write edges in all). A read gate one cycle late fails
+       ``test=workload`` at cycle 31, so a shut or late gate needs no new
+       test.
+     - new own check on the power run's activity, ``test=workload``
+   * - G12
+     - An ``ICGx1`` cannot drive a register file clock pin (25 fF). At
+       26 fF its output rises in about 195 ps at TT, 302 ps at SS and
+       138 ps at FF, against the 60 ps clock slew at TT and the register
+       file's 227 ps limit, which is also the end of its tables.
+       ``electrical`` fails at SS on all 48 pins. Sign-off's clock slew
+       counts only register sinks (7,976 of 8,000 clock pins in run V,
+       whose register file pins at 36.0 ps stood above the reported
+       33.5 ps), so the 195 ps at TT would pass there.
+     - high
+     - The flow sizes these 48 gates up to ``ICGx8DC``, whose table gives
+       27 ps of slew and 22 ps of delay at TT into 26 fF, and places each
+       beside its pin. The gate's delay is counted in the offset, and an
+       own check measures the slew at the 48 pins at every corner.
+     - sign-off ``electrical`` at SS, new own check at TT
+   * - G13
+     - The offset is not given. The plan points to a derivation under Sizes
+       and margins that is not there and leaves out the gate's delay, so no
+       flow setting or check can hold the arrival.
+     - medium
+     - Derive the range there. At FF the lower bound is the 50 ps input
+       hold, 8 ps of uncertainty and the 5 ps that the flow keeps, less the
+       shortest clock-to-pin delay from R2 and R4 without delay cells (about
+       50 ps), plus the spread of those registers around their mean and the
+       derate on the clock path below the tap. The upper bound is the read
+       data hold into R3, whose 196 ps derated clock to output must cover
+       the offset, about 180 ps. Record the measured arrival at each corner.
+     - sign-off ``slack`` (hold) at FF in ``func`` and ``shift``, run record
+   * - G14
+     - Setup from R2 and R4 into the register file, the read data path
+       into R3, hold in ``shift`` and the 47 ps port-register window, with
+       the register file clocked ahead of its registers.
+     - none
+     - None within the range of G13. In run V setup into a register file
+       had at least +419 ps at SS (``wdata_in[22]`` of
+       ``pipes[2].banks[0]``), with its pins about 50 ps after their
+       registers (0.199 ns against 0.148 ns at FF). The read data path
+       gains the offset, and hold in ``shift`` takes the same paths as at
+       FF in ``func``. The mean arrival leaves out macros and clock gates,
+       so the port budgets do not move, and only the new taps can move port
+       registers, against 17 ps of margin at SS (30.2 ps of 47.15 ps).
+     - sign-off ``slack`` at SS and FF in both modes, sign-off ``clocks``

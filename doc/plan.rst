@@ -32,7 +32,8 @@ Units
        read and write, scan read slot
    * - ``sra_bank``
      - ``clk_core``
-     - Wrapper of one ``fakeregfile_64x64``, the only macro in the RTL
+     - Wrapper of one ``fakeregfile_64x64``, the only macro in the RTL,
+       with a clock gate on each of its clock pins
    * - ``sra_scan``
      - ``clk_core``
      - Scan index counters, per-pipe snapshot buffers, packer, stream
@@ -294,8 +295,70 @@ latch.
 The clock trees must place the port registers within 47 ps (5% of the
 period) of their clock's mean arrival at every corner. The port registers
 are R1 and the response copy of R5, both pass-through stages, the stream
-registers and the AXI4-Lite registers. The macros' clock pins hang on the
-register tree.
+registers and the AXI4-Lite registers.
+
+Register file clocks
+~~~~~~~~~~~~~~~~~~~~
+
+The register files' Liberty charges 1.345 pJ on every edge of ``rclk`` and of
+``wclk``, whether the port is enabled or not. In release 1.1 every one of the
+48 clock pins saw every edge, about 137 mW of the block's 237 mW. The
+pipeline enables at most one of a pipe's six read ports and one of its six
+write ports in a cycle, so from release 1.2 each clock pin has its own clock
+gate in ``sra_bank``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - Gate
+     - Enable
+     - Test enable
+   * - Read
+     - ``bank_read_enable`` of the bank, the R2 register that drives
+       ``ren_in``
+     - ``scan_en``
+   * - Write
+     - ``bank_write_enable`` of the bank, the R4 register that drives
+       ``wen_in``
+     - ``scan_en``
+
+Each gate is an ``ICGx1`` behind ``sra_clock_gate``, which the flow sizes up
+to ``ICGx8DC`` because a clock pin loads 25 fF. ``ICGx1`` would drive it with
+195 ps of slew at TT, against the clock slew limit of 60 ps, and ``ICGx8DC``
+gives 27 ps. Its latch is open while
+the clock is low, so the enable that passes an edge is the value that the
+enable register launched at the edge before. That is the value that the
+register file samples on ``ren_in`` or ``wen_in`` at the edge, so a register
+file now sees a rising edge on a clock pin exactly in the cycles in which it
+samples that port's enable high, and no edge otherwise.
+
+Read data and contents are unchanged by the gates. A register file updates
+``rdata_out`` only at an edge with ``ren_in`` high and writes only at an edge
+with ``wen_in`` high, so an edge that the gate removes is one at which the
+register file would have done nothing. The design never reads ``rdata_out``
+of a bank whose read was not enabled at the edge before, because the bank
+select is the registered ``bank_read_enable``.
+
+While ``scan_en`` is high both gates are open and the register files see
+every edge, as in release 1.1. The register files are not on the scan chains,
+and their enables then carry shifted data, so their contents are undefined
+after shifting. A ``clk_core`` reset clears every valid tag, after which
+every counter reads as zero, so the function does not depend on them.
+
+The gates move the register files' clock arrival away from the registers'
+tree. Each gate is placed beside its register file's clock pins, and its
+clock input is taken from the ``clk_core`` tree at a point chosen so that the
+clock pin arrives ahead of the mean arrival of the registers that launch into
+it. The offset is derived from the slack on both sides of the register file.
+The inputs (read address and enable from R2, write address, data and enable
+from R4) need 50 ps of hold. An early clock pin turns that hold into clock
+arrival rather than delay cells, and costs setup time on these short paths.
+The read data path from ``rdata_out`` through the bank and copy select to R3
+gains the same time. The gate's enable is launched after the gate's own
+clock edge, so its hold is met by the offset too, and its setup has most of a
+cycle. The derivation and the measured arrival are below, under Sizes and
+margins.
 
 Floorplan
 ---------
