@@ -59,7 +59,7 @@ export PLACE_DENSITY ?= 0.60
 # corner, because the routed bus nets came out longer than the placement estimate.
 export SLEW_MARGIN ?= 25
 export CAP_MARGIN ?= 15
-export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/fences.tcl
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/place_prepare.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/pin_regions.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/place_check.tcl

@@ -269,6 +269,7 @@ module sra_stage #(
     for (genvar bank = 0; bank < 2 * BANKS; bank++) begin : banks
       sra_bank memory (
         .clock         (clk_core),
+        .test_enable   (scan_en),
         .read_enable   (read_enable[bank]),
         .read_address  (read_address),
         .read_data     (read_data[bank]),
