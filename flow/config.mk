@@ -76,6 +76,9 @@ export HOLD_SLACK_MARGIN ?= 10
 # Longest reach from a leaf clock buffer to a flop, in um
 export SRA_CLOCK_REACH ?= 40
 
+# Levels of the register tree above the leaf from which the register file clock gates hang
+export SRA_GATE_TREE_LEVELS ?= 2
+
 # ECO on the routed design, before the fill cells
 # Run K's routed layout missed setup by 20 ps and the slew limit on 26 pins at SS, where the
 # extracted pass-through nets came out longer than the global route's estimate. Setup and

@@ -72,19 +72,43 @@ dict for {root nets} $leaves {
     puts "cts_repair: $root has [llength $nets] register leaves"
 }
 
-# Hang each register file on its own buffer beside its clock pins, a sibling of the
-# nearest leaf buffer of its clock's register tree
-# The two clock pins load 50 fF, which on a shared leaf broke the clock slew limit.
-set macros [dict create]
-foreach entry $::macro_clock_pins {
-    lassign $entry inst_name pin net_name
-    dict lappend macros $inst_name [list $pin $net_name]
+# Find the buffer that drives a clock buffer's input, or nothing at the root
+proc parent_buffer {buffer} {
+    foreach iterm [[[$buffer findITerm A] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set parent [$iterm getInst]
+            if {[string match BUF* [[$parent getMaster] getName]]} {
+                return $parent
+            }
+        }
+    }
+    return ""
+}
+
+# Hang each register file's two clock gates on their own buffer beside them
+# The buffer is a sibling of the register tree buffer SRA_GATE_TREE_LEVELS levels above the
+# leaf nearest the register file, so that the register file is clocked ahead of its
+# registers by the planned offset, the gate's delay included.
+set levels $::env(SRA_GATE_TREE_LEVELS)
+set gates [dict create]
+foreach entry $::gate_clock_pins {
+    lassign $entry inst_name pin gate_name net_name
+    dict lappend gates $inst_name [list $gate_name $net_name]
 }
 set index 0
-dict for {inst_name pins} $macros {
+dict for {inst_name entries} $gates {
     set inst [$block findInst $inst_name]
-    lassign [center [[$inst findITerm [lindex $pins 0 0]] getBBox]] px py
-    set root [lindex $pins 0 1]
+    set gate_iterms {}
+    set gx 0.0
+    set gy 0.0
+    foreach entry $entries {
+        set gate [$block findInst [lindex $entry 0]]
+        lappend gate_iterms [$gate findITerm CLK]
+        lassign [center [$gate getBBox]] x y
+        set gx [expr {$gx + $x / [llength $entries]}]
+        set gy [expr {$gy + $y / [llength $entries]}]
+    }
+    set root [lindex $entries 0 1]
     if {![dict exists $leaves $root]} {
         error "cts_repair: no register tree under $root for $inst_name"
     }
@@ -92,7 +116,7 @@ dict for {inst_name pins} $macros {
     set best_distance 1e9
     foreach leaf [dict get $leaves $root] {
         lassign $leaf net x y
-        set distance [expr {abs($x - $px) + abs($y - $py)}]
+        set distance [expr {abs($x - $gx) + abs($y - $gy)}]
         if {$distance < $best_distance} {
             set best $net
             set best_distance $distance
@@ -100,21 +124,23 @@ dict for {inst_name pins} $macros {
     }
     foreach iterm [$best getITerms] {
         if {[$iterm isOutputSignal]} {
-            set leaf_buffer [$iterm getInst]
+            set tap [$iterm getInst]
         }
     }
-
-    # Place the buffer in the channel, in front of the pins
-    lassign [center [$inst getBBox]] mx my
-    set dbu [$block getDbUnitsPerMicron]
-    set x [expr {$px > $mx ? $px + 1.5 : $px - 1.5 - [[$leaf_buffer getMaster] getWidth] / double($dbu)}]
-    set iterms {}
-    foreach entry $pins {
-        lappend iterms [$inst findITerm [lindex $entry 0]]
+    for {set level 0} {$level < $levels} {incr level} {
+        set parent [parent_buffer $tap]
+        if {$parent eq ""} {
+            error "cts_repair: the tree above [$tap getName] has fewer than $levels levels"
+        }
+        set tap $parent
     }
-    set buffer [sibling_buffer $leaf_buffer macro_$index $iterms $x $py]
-    puts [format "cts_repair: %s clocked by %s, a sibling of %s %.1f um away" \
-        $inst_name [$buffer getName] [$leaf_buffer getName] $best_distance]
+
+    # Place the buffer in the channel, beyond the gates
+    lassign [center [$inst getBBox]] mx my
+    set x [expr {$gx > $mx ? $gx + 2.0 : $gx - 2.0}]
+    set buffer [sibling_buffer $tap gate_$index $gate_iterms $x $gy]
+    puts [format "cts_repair: %s gated by %s, clocked by %s, a sibling of %s %d levels above its leaf %.1f um away" \
+        $inst_name [join [lmap entry $entries {lindex $entry 0}]] [$buffer getName] [$tap getName] $levels $best_distance]
     incr index
 }
 
@@ -196,6 +222,11 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_tns -min
+
+# Let hold repair use the kit's delay cells
+# The platform bars every *xp* cell to ease pin access, the delay cells among them, so hold
+# repair strings BUFx2 cells of about 10 ps each at FF where one delay cell would do.
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
 
 # Repair setup and hold at both corners
 repair_timing_helper
