@@ -47,7 +47,8 @@ signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/sra_stage
 
 # Own checks of what signoff doesn't measure
-own-signoff: latency latency-netlist scan-shift xcheck xcheck-netlist final-checks abstract-check model-check
+own-signoff: latency latency-netlist scan-shift xcheck xcheck-netlist final-checks abstract-check model-check \
+	gate-clock-check gate-clock-check-cases
 	$(FLOW_PROJECT)/scripts/check_kit.sh $(FLOW_KIT) $(FLOW_RESULTS)/1_2_yosys.v
 
 # Releases 1.0 and 1.1, rebuilt exactly from their release commit and signed off there

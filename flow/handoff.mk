@@ -22,7 +22,8 @@ CHECKS_DIR = $(HANDOFF_PROJECT)/build/checks
 CASES_DIR = $(HANDOFF_PROJECT)/tests/cases
 
 .PHONY: handoff handoff-trial handoff-input handoff-views handoff-sdc handoff-model-sdc handoff-timing handoff-gds \
-	views abstract-check abstract-check-cases model-check model-check-cases latency-netlist final-checks final-check-cases
+	views abstract-check abstract-check-cases model-check model-check-cases latency-netlist final-checks final-check-cases \
+	gate-clock-check gate-clock-check-cases
 
 # Every view of the final design
 handoff: handoff-views handoff-sdc handoff-timing handoff-gds
@@ -166,6 +167,30 @@ final-checks:
 	CHECK_DESIGN=$(HANDOFF_ODB) $(HANDOFF_OPENROAD) $(HANDOFF_PROJECT)/scripts/slvt_share.tcl
 	FLOW_KIT=$(HANDOFF_KIT) CHECK_ODB=$(HANDOFF_ODB) CHECK_NETLIST=$(HANDOFF_NETLIST) \
 	    $(HANDOFF_OPENROAD) $(HANDOFF_PROJECT)/scripts/check_outline.tcl
+
+# Register file clock pins at each corner: driven by their gate, clocked ahead of their
+# registers, and within the clock slew limit at TT
+GATE_CHECK_SPEF = $(HANDOFF_RESULTS)/6_final.spef
+GATE_CHECK_DIR = $(HANDOFF_DIR)/gate_clocks
+gate-clock-check:
+	mkdir -p $(GATE_CHECK_DIR)
+	for corner in slow typical fast; do \
+	    FLOW_KIT=$(HANDOFF_KIT) CHECK_ODB=$(HANDOFF_ODB) CHECK_SPEF=$(GATE_CHECK_SPEF) CHECK_SDC=$(HANDOFF_SDC) \
+	        CHECK_CORNER=$$corner $(HANDOFF_OPENROAD) $(HANDOFF_PROJECT)/scripts/check_gate_clocks.tcl \
+	        > $(GATE_CHECK_DIR)/$$corner.log 2>&1; status=$$?; \
+	    grep -E '^check_gate_clocks: (.*FAIL|.* offset .* over|pass)' $(GATE_CHECK_DIR)/$$corner.log; \
+	    if [ $$status -ne 0 ]; then echo "gate-clock-check: failed at the $$corner corner"; exit 1; fi; \
+	done
+
+# A register file clocked around its gate must be refused, on the design after the clock tree
+gate-clock-check-cases:
+	mkdir -p $(CHECKS_DIR)
+	CHECK_ODB=$(HANDOFF_RESULTS)/4_cts.odb BAD_ODB=$(CHECKS_DIR)/gate_clock_bypass.odb \
+	    $(HANDOFF_OPENROAD) $(CASES_DIR)/gate_clock_bypass.tcl
+	@FLOW_KIT=$(HANDOFF_KIT) CHECK_ODB=$(CHECKS_DIR)/gate_clock_bypass.odb CHECK_SDC=$(HANDOFF_SDC) CHECK_CORNER=fast \
+	    $(HANDOFF_OPENROAD) $(HANDOFF_PROJECT)/scripts/check_gate_clocks.tcl | grep 'FAIL'; \
+	status=$${PIPESTATUS[0]}; if [ $$status -ne 1 ]; then echo "gate-clock-check-cases: the bypassed gate was not refused (exit $$status)"; exit 1; fi
+	@echo "gate-clock-check-cases: the bypassed gate refused"
 
 # Bad inputs that those checks must refuse, made from the globally placed design that CI builds
 final-check-cases:
