@@ -7,7 +7,8 @@ SIGNOFF_THREADS ?= 8
 # Extra flags of the whole sign-off, such as --release or --record
 SIGNOFF_FLAGS ?=
 
-.PHONY: test function coverage early early-only latency own-check-faults signoff signoff-run own-signoff release-1.1 clean
+.PHONY: test function coverage early early-only latency own-check-faults signoff signoff-run own-signoff power-breakdown \
+	power-breakdown-cases release-1.1 clean
 
 # Bench, lock, mutants, coverage and the planted faults
 # The goals wait for the whole sign-off, since they need the layout.
@@ -48,8 +49,20 @@ signoff-run:
 
 # Own checks of what signoff doesn't measure
 own-signoff: latency latency-netlist scan-shift xcheck xcheck-netlist final-checks abstract-check model-check \
-	gate-clock-check gate-clock-check-cases
+	gate-clock-check gate-clock-check-cases power-breakdown power-breakdown-cases
 	$(FLOW_PROJECT)/scripts/check_kit.sh $(FLOW_KIT) $(FLOW_RESULTS)/1_2_yosys.v
+
+# Power of the sign-off run by part, and the broken tables that the breakdown must refuse
+POWER_BREAKDOWN = python3 scripts/power_breakdown.py $(SIGNOFF_OUT)/sra_stage
+power-breakdown:
+	$(POWER_BREAKDOWN) --flow-logs $(FLOW_WORK)/logs/asap7/sra_stage/base
+
+power-breakdown-cases:
+	@for case in tests/cases/power/*.tsv; do \
+	    $(POWER_BREAKDOWN) --instances $$case > /dev/null; status=$$?; \
+	    if [ $$status -ne 1 ]; then echo "power-breakdown-cases: $$case was not refused (exit $$status)"; exit 1; fi; \
+	    echo "power-breakdown-cases: $$case refused"; \
+	done
 
 # Releases 1.0 and 1.1, rebuilt exactly from their release commit and signed off there
 # The commit's own make signoff rebuilds release 1.0 to GDS and applies release 1.1's ECO to

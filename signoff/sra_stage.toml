@@ -9,6 +9,18 @@ synth = "$flow/results/asap7/sra_stage/base/1_2_yosys.v"
 odb = "$flow/results/asap7/sra_stage/base/6_final.odb"
 gds = "$flow/results/asap7/sra_stage/base/6_final.gds"
 
+# Goals of release 1.2, derived in its run records
+# Power on the bench's workload, with the register files' clocks gated: 121.0 mW estimated
+# from release 1.1's breakdown, with 4 mW for the new layout and the gates' own buffers
+[[goal]]
+figure = "power_mw"
+max = 125
+
+# Hold at FF, in func and shift, with the 5 ps that the flow keeps
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005
+
 # Hand-made mutants of the SCAN_PROGRESS logic, since the drawn mutants seldom land on its
 # few lines
 [[fault]]
