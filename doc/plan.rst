@@ -395,7 +395,10 @@ In each pipe column, copy A stands on the west side mirrored (``MY``, pins
 facing east) and copy B on the east side unmirrored (``R0``, pins facing
 west), with bank 0 at the top, then banks 1 and 2. The channel between them,
 20.36 um wide, holds R2, R3, the forwarding, the function, R4, R5 and R6, and
-room for the hold buffers that every macro input needs (about 50 ps each).
+each register file's two clock gates, fixed in the rows beside its clock pins
+before placement. From release 1.2 the register files are clocked ahead of
+their registers, so their inputs need few hold buffers (see Register file
+clocks).
 Neighboring pipes' banks stand back to back. Macros are placed ``R0`` or
 ``MY`` only, because their pins are on one vertical M4 edge.
 

@@ -836,6 +836,34 @@ def main():
               f"(per register file; {total_read:.4f} reads and {total_write:.4f} writes per cycle in all)")
         print(flush=True)
 
+        # tell gated register file clocks from free-running ones
+        # A gated clock pin rises once for each edge at which its enable is high, and a free one
+        # on every edge of clk_core. Anything else fails, since the gate then passes edges that
+        # its enable does not ask for, or drops some.
+        if "clk_core" not in activity:
+            raise Refused("no activity for the port clk_core")
+        edges_per_s = activity["clk_core"][0] / 2
+        gated = free = 0
+        for name in macros:
+            rate = rates[name]
+            for pin, enable in (("rclk", rate["read"]), ("wclk", rate["write"])):
+                rises = rate["clocks"][pin] / 2 / edges_per_s
+                if abs(rises - enable[1]) <= 2e-3:
+                    gated += 1
+                elif abs(rises - 1.0) <= 2e-3:
+                    free += 1
+                else:
+                    raise Refused(f"{name}/{pin} rises at {rises:.4f} of the clk_core edges, "
+                                  f"neither at its enable's {enable[1]:.4f} nor at every edge")
+        if gated and free:
+            raise Refused(f"{gated} register file clock pins are gated and {free} are not")
+        if gated:
+            say(f"PASS: every one of the {gated} register file clock pins rises exactly at the edges "
+                f"at which its enable is high, so the clocks are gated and no estimate of gating follows")
+            say("PASS: breakdown complete")
+            return 0
+        say(f"all {free} register file clock pins rise at every clk_core edge")
+
         # gate the register files' clocks
         gate = cells[GATE_CELL]
 

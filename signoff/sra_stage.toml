@@ -18,7 +18,11 @@ max = 125
 
 # Hold at FF, in func and shift, with the 5 ps that the flow keeps
 [[goal]]
-figure = "hold_slack_ns"
+figure = "hold_slack_func_FF_ns"
+min = 0.005
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
 min = 0.005
 
 # Hand-made mutants of the SCAN_PROGRESS logic, since the drawn mutants seldom land on its
