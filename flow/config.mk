@@ -62,6 +62,9 @@ export CAP_MARGIN ?= 15
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/place_prepare.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/pin_regions.tcl
+
+# Pins of release 1.1, which release 1.2 keeps
+export SRA_PIN_ORDER ?= $(PROJECT_DIR)/views/1.1/sra_stage_pins.csv
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/place_check.tcl
 export TNS_END_PERCENT = 100
 

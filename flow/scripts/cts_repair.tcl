@@ -135,10 +135,11 @@ dict for {inst_name entries} $gates {
         set tap $parent
     }
 
-    # Place the buffer in the channel, beyond the gates
-    lassign [center [$inst getBBox]] mx my
-    set x [expr {$gx > $mx ? $gx + 2.0 : $gx - 2.0}]
-    set buffer [sibling_buffer $tap gate_$index $gate_iterms $x $gy]
+    # Place the buffer beside the tree buffer that it copies
+    # Placed beside the gates, it hung a long wire on the tree's net: in run W that gave
+    # 61.8 ps of slew at TT at its input. Beside its twin the long wire is its own output's.
+    lassign [center [$tap getBBox]] x y
+    set buffer [sibling_buffer $tap gate_$index $gate_iterms $x $y]
     puts [format "cts_repair: %s gated by %s, clocked by %s, a sibling of %s %d levels above its leaf %.1f um away" \
         $inst_name [join [lmap entry $entries {lindex $entry 0}]] [$buffer getName] [$tap getName] $levels $best_distance]
     incr index

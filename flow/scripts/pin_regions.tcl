@@ -2,6 +2,53 @@
 
 source [file join [file dirname [info script]] plan.tcl]
 
+# Fix every pin where the released pin order puts it
+# Release 1.2 keeps the pins of release 1.1, so that top level only swaps the views. The
+# pin placer would otherwise move the pins that it places with the cells beside them. With
+# every pin fixed, a region would hold no pin to place, which stops the pin placer.
+if {[info exists ::env(SRA_PIN_ORDER)] && $::env(SRA_PIN_ORDER) ne ""} {
+    set file [open $::env(SRA_PIN_ORDER)]
+    set lines [split [string trim [read $file]] "\n"]
+    close $file
+    set block [ord::get_db_block]
+    set fixed 0
+    foreach line $lines {
+        if {[string match #* $line] || [string match pin,* $line]} {
+            continue
+        }
+        lassign [split $line ,] name direction side layer position x0 y0 x1 y1
+        if {$direction eq "inout"} {
+            continue
+        }
+        if {[$block findBTerm $name] eq "NULL" || ![string is double -strict $y1]
+            || [[$block getTech] findLayer $layer] eq "NULL"} {
+            error "pin_regions: can't fix '$line' from $::env(SRA_PIN_ORDER)"
+        }
+        # Draw the pin's shape exactly, since place_pin rounds an odd size in DBU up by one
+        set bterm [$block findBTerm $name]
+        foreach bpin [$bterm getBPins] {
+            odb::dbBPin_destroy $bpin
+        }
+        set bpin [odb::dbBPin_create $bterm]
+        set dbu [$block getDbUnitsPerMicron]
+        odb::dbBox_create $bpin [[$block getTech] findLayer $layer] [expr {round($x0 * $dbu)}] \
+            [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+        $bpin setPlacementStatus FIRM
+        incr fixed
+    }
+    set signals 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] ni {POWER GROUND}} {
+            incr signals
+        }
+    }
+    if {$fixed != $signals} {
+        error "pin_regions: $::env(SRA_PIN_ORDER) fixes $fixed pins of $signals"
+    }
+    puts "pin_regions: $fixed pins fixed from $::env(SRA_PIN_ORDER), so no region is set"
+    return
+}
+
 # List the block's pins that match a pattern
 proc pins_matching {pattern} {
     set names {}
