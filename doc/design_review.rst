@@ -407,13 +407,15 @@ counts them.
        27 ps of slew and 22 ps of delay at TT into 26 fF, and places each
        beside its pin. The gate's delay is counted in the offset, and an
        own check measures the slew at the 48 pins at every corner.
-     - sign-off ``electrical`` at SS, new own check at TT
+     - sign-off ``electrical`` at SS, ``make gate-clock-check`` (run W:
+       23.0 ps at TT at most)
    * - G13
      - The offset is not given. The plan points to a derivation under Sizes
        and margins that is not there and leaves out the gate's delay, so no
        flow setting or check can hold the arrival.
      - medium
-     - Derive the range there. At FF the lower bound is the 50 ps input
+     - Derived there, with the offset measured on run W's final layout (11.3
+       to 34.2 ps at FF, 18.7 to 47.4 ps at SS). At FF the lower bound is the 50 ps input
        hold, 8 ps of uncertainty and the 5 ps that the flow keeps, less the
        shortest clock-to-pin delay from R2 and R4 without delay cells (about
        50 ps), plus the spread of those registers around their mean and the

@@ -511,6 +511,51 @@ setup uncertainty:
 The macro read cycle holds 218 ps of macro output delay, 240 ps with the 10%
 derate of its typical-only timing view, ahead of the bank and copy select.
 
+The register files' clock offset (see Register file clocks) is bounded on
+both sides. Below, at FF, an input holds without delay cells when the
+offset plus the launching path (clock to output of R2 or R4 and the buffers
+that drive the six banks of a pipe) covers the 50 ps hold, the 8 ps
+uncertainty and the 5 ps that the flow keeps. The read address and data
+paths have about 40 to 60 ps at FF, so an offset of 10 to 20 ps is enough.
+Above, the read data must hold at R3, where the register file's 196 ps of
+early clock to output (218 ps less 10%) must cover the offset, the
+uncertainty and R3's hold, so the offset must stay under about 180 ps. The
+inputs' setup had at least 419 ps of slack at SS in release 1.1, and the
+read data path gains what the inputs lose.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Item
+     - SS
+     - TT
+     - FF
+   * - ``ICGx8DC`` clock to output into a clock pin (26 fF)
+     - 32 ps
+     - 22 ps
+     - 17 ps
+   * - Offset, planned from the clock tree stage
+     - 21 to 44 ps
+     - 15 to 35 ps
+     - 11 to 29 ps
+   * - Offset, measured on run W's final layout
+     - 18.7 to 47.4 ps
+     - 14.4 to 38.9 ps
+     - 11.3 to 34.2 ps
+   * - Clock pin slew, run W
+     - 32 to 34 ps
+     - 22 to 23 ps
+     - 16 to 17 ps
+
+The gates hang on a copy of the register tree buffer two levels above the
+leaf nearest each register file, whose two buffer stages give the offset
+less the gate's own delay. Four levels took the gates to the tree's first
+level, from where their long branches moved the registers' skew and needed
+more hold buffers than two levels did (4,693 against 4,234 at the clock tree
+stage, before delay cells were allowed). Three levels were not tried. ``make gate-clock-check`` measures the
+offset and slew of all 48 clock pins on the final layout at each corner.
+
 The static IR drop budget is 2% of the supply on VDD and on VSS, with 2.5 mW
 for each macro (60 mW for the 24). SLVT cells are at most 32% of the
 cells, and LVT is the main flavor.

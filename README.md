@@ -8,7 +8,23 @@ The die is 174.96 by 136.08 um (aspect 1.286, 23,808.6 um2) around a core of 170
 
 ## Status
 
-**Release 1.2 is in progress and not signed off.** It is a new implementation of release 1.1's function for lower power, with the same ports, pins, pin order and outline: the register files' clocks gated and their arrival planned (`doc/plan.rst`, Clocks, resets and modes). The main tree is now release 1.2's source: release 1.1's RTL and reference model are folded into `rtl/` and `model/`, and the bench is release 1.1's, now locked. No layout of release 1.2 has been built yet, so every figure below is of release 1.0 or 1.1. Releases 1.0 and 1.1 are rebuilt exactly from their release commit `153d4f1` and signed off by `make release-1.1`, and their views stay in `views/` and `views/1.1/`.
+**Release 1.2 is in progress and not signed off.** It reimplements release 1.1's function for lower power, with the same ports, pins, pin order and outline, so that top level only swaps the views. Each register file's `rclk` and `wclk` has its own clock gate, enabled by the registered enable that the register file samples, and the register files are clocked ahead of their registers so that their 50 ps input hold is met by arrival (`doc/plan.rst`, Register file clocks; review rows G1 to G14 in `doc/design_review.rst`). The main tree is release 1.2's source: release 1.1's RTL and reference model are folded into `rtl/` and `model/`, and the bench is release 1.1's, now locked. Releases 1.0 and 1.1 are rebuilt exactly from their release commit `153d4f1` and signed off by `make release-1.1` (not run since the restructuring), and their views stay in `views/` and `views/1.1/`.
+
+The figures below are from run W, a development run (`runs/release_1_2.rst`): a whole `make signoff` at 8 threads of commit `f0b8af1` (flow) and `68bc2df` (sign-off and own checks). Its sign-off ended `SIGNOFF FAIL`, with every check of the design passing and three project checks failing (`rebuilt`: no views of release 1.2 committed; `record`: `runs/signoff.csv` holds release 1.1's figures; `goals`: the run's hold goal was over every corner, see below). Every own check passed. Run W's pins are not release 1.1's, so its views were not committed; commit `8e1c419` fixes the pins, and run X, which started from it, did not finish in its session. Release 1.2's release run has not been made.
+
+| Target of release 1.2 | Bound | Run W | State |
+|---|---|---|---|
+| `power_mw` (estimate: typical-only register file view) | at most 125 mW, derived from release 1.1's breakdown (`runs/power_1_1.rst`) | 118.8 mW (release 1.1: 237.2) | met in run W |
+| Hold at FF, `func` and `shift` | at least 5 ps | +6.1 ps in both | met in run W |
+| Hold-fix cells | at most half of release 1.0's 5,963 in the netlist (5,151 by the flow's lines) | 2,502 in the netlist (2,203 by the flow's lines), none into a register file | met in run W |
+| Register file clock offset and slew | ahead of the launching registers; 60 ps at TT | 11.3 to 34.2 ps ahead at FF, 18.7 to 47.4 at SS; 23.0 ps at TT | met in run W (`make gate-clock-check`) |
+| Release 1.0's targets (setup, clocks, slew, IR, routing, DRC, LVS, equivalence, coverage, mutants, own checks) | as release 1.0 | setup +13.1 ps, port skew 25.9 ps, IR 1.19%, all own checks pass | met in run W |
+| Abstract pins and pin order equal to release 1.1's | byte-equal | 647 pins moved by the pin placer | open: fixed from `8e1c419`, not yet run to the end |
+| Views in `views/1.2` with `[[rebuilt]]` | committed and equal | not committed | open |
+| ECO stage routes only touched nets | one full detailed route a build | run W rerouted 46,320 nets (41 min) | open |
+| Release run | whole `make signoff SIGNOFF_FLAGS=--release` | not made | open |
+
+Run W's worst hold at SS is +3.2 ps (`scan_in[12]` to its chain's head), over sign-off's limit of 0 but under the 5 ps that the flow keeps. Its clock slew at the input of one gate buffer reached 61.8 ps at TT, a tree pin that sign-off's `clocks` check does not judge; commit `8e1c419` moves those buffers. Placed cells fell from 49,177 to 44,888 with the hold buffers. The tag registers' clocks (3.85 mW, the next part of the breakdown) were not gated.
 
 The current release is **release 1.1**, and it is **signed off**, as release 1.0 is. Release 1.1 adds the read-only register `SCAN_PROGRESS` by a functional ECO on release 1.0's layout (`doc/release_1_1.rst`). Its release run, run V, is a whole `make signoff SIGNOFF_FLAGS=--release` from a fresh clone of commit `4c9d61d` with `build/` linked to an empty folder, an empty `HOME`, at 8 threads. It rebuilt release 1.0 exactly (final netlist byte-equal to run T's), applied the ECO exactly as in run U, and ended `SIGNOFF PASS sra_stage: 30 passed` and `SIGNOFF PASS sra_stage_eco1: 32 passed` with the release bars, with every own check passing on both final netlists and every built view byte-equal to `views/` and `views/1.1/` (`runs/release_1_1.rst`). Commit `0cc3297`, after the release commit, changes only the bench and the interface specification's Resets text; its `make test` passed, but no sign-off of the layout ran on it.
 
@@ -106,5 +122,7 @@ The project needs the machine's `signoff` command (its sign-off), OpenROAD-flow-
 | `make views` | Checks the abstract, the models and the pin order and copies them into `views/`, which sign-off then holds equal to the built ones |
 | `make final-report` | Routed timing and clock figures at each corner, and the layout pictures |
 | `make own-check-faults` | Shows that the project's own checks refuse their bad inputs |
+| `make gate-clock-check` | The register file clock pins' driver, offset and slew at SS, TT and FF on the final layout (`gate-clock-check-cases` shows a bypassed gate refused) |
+| `make power-breakdown` | The sign-off power run split by part, with the register file clock check (`power-breakdown-cases` shows broken tables refused) |
 
 `build/` may be a link to a folder elsewhere. `.ci/run` runs the test command, the latency match, the flow through global placement, the early sign-off and the bad-input cases.
