@@ -244,6 +244,17 @@ placed design. A record of each run that decided something follows the table.
      - 49,177 and 49,259 placed cells
      - 55.6%
 
+   * - W release 1.2, gated register file clocks
+     - 192
+     - GDS (``make signoff``), SIGNOFF FAIL on ``rebuilt``, ``record`` and ``goals``
+     - 0 (+13.1)
+     - 0
+     - +3.2 (SS), +6.1 (FF) / 0
+     - 0
+     - 0
+     - 44,888 placed cells
+     - 54.4%
+
 A WNS of 0 means that no endpoint fails, and the worst slack is given in
 parentheses. The utilization counts cells with taps and macros over the core.
 Runs D used a provisional three-bank outline of 191.1 by 147.0 um, runs G to K
@@ -256,7 +267,9 @@ from clean checkouts, and runs N and O restart run M at the ECO stage
 ran one commit side by side and gave equal layouts, and run T is the release
 run (``release``). Run U is release 1.1's ECO on run T's final database
 (``eco_1_1``), and run V is the release run of releases 1.0 and 1.1 together
-(``release_1_1``). DRC counts the kit deck's findings.
+(``release_1_1``). Run W is release 1.2's first whole sign-off, whose pins
+were not yet release 1.1's (``release_1_2``). DRC counts the kit deck's
+findings.
 
 .. toctree::
 
@@ -274,3 +287,5 @@ run (``release``). Run U is release 1.1's ECO on run T's final database
    release
    eco_1_1
    release_1_1
+   power_1_1
+   release_1_2
