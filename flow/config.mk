@@ -97,6 +97,11 @@ export SRA_ECO_SLEW_TARGET ?= 272
 export SRA_ECO_SLEW_LIMIT ?= 320
 export SRA_ECO_SPLIT_BUFFER ?= BUFx8_ASAP7_75t_L
 
+# Passes of the ECO's detailed route (the router's default), and its attempts when a pin
+# has no access point
+export SRA_ECO_ROUTE_PASSES ?= 64
+export SRA_ECO_ROUTE_ATTEMPTS ?= 4
+
 # Finishing
 export GDS_ALLOW_EMPTY = fake.*
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/final_prepare.tcl

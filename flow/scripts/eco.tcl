@@ -1,14 +1,16 @@
 # ECO on the routed design
 
-foreach name {SRA_ECO_SETUP_MARGIN SRA_ECO_HOLD_MARGIN SRA_ECO_HOLD_REPAIR_MARGIN SRA_ECO_SLEW_TARGET SRA_ECO_SLEW_LIMIT SRA_ECO_SPLIT_BUFFER SRA_SDC_FILE RCX_RULES CORNERS
-              DONT_USE_CELLS RESULTS_DIR REPORTS_DIR LOG_DIR} {
+foreach name {SRA_ECO_SETUP_MARGIN SRA_ECO_HOLD_MARGIN SRA_ECO_HOLD_REPAIR_MARGIN SRA_ECO_SLEW_TARGET SRA_ECO_SLEW_LIMIT SRA_ECO_SPLIT_BUFFER
+              SRA_ECO_ROUTE_PASSES SRA_ECO_ROUTE_ATTEMPTS SRA_SDC_FILE RCX_RULES CORNERS DONT_USE_CELLS RESULTS_DIR REPORTS_DIR LOG_DIR} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         error "eco: $name is not set"
     }
 }
 
+set eco_start [clock seconds]
 set ::eco_block [ord::get_db_block]
 source [file join [file dirname [info script]] eco_size.tcl]
+source [file join [file dirname [info script]] route_markers.tcl]
 
 # Report setup, hold, slew and capacitance; return the worst slacks in ps and the counts
 proc eco_report {round} {
@@ -25,13 +27,8 @@ proc eco_report {round} {
     return [dict create setup $setup hold $hold slew $slew cap $cap]
 }
 
-# Record instance masters and places, and each net's pins
-proc eco_instances {} {
-    set state [dict create]
-    foreach inst [$::eco_block getInsts] {
-        dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    }
-    return $state
+proc eco_cell_state {inst} {
+    return [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
 proc eco_net_pins {net} {
@@ -45,25 +42,47 @@ proc eco_net_pins {net} {
     return [lsort $pins]
 }
 
-proc eco_nets {} {
-    set state [dict create]
-    foreach net [$::eco_block getNets] {
-        if {[$net isSpecial]} {
-            continue
-        }
-        dict set state [$net getName] [eco_net_pins $net]
+# Encode a net's routed wire, to compare it with the router's
+proc eco_wire_state {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return ""
     }
-    return $state
+    set codes {}
+    for {set index 0} {$index < [$wire count]} {incr index} {
+        lappend codes [$wire getOpcode $index] [$wire getData $index]
+    }
+    return [join $codes ,]
 }
 
-# Size, add hold buffers, legalise and route again
-proc eco_size_round {} {
-    set instances [eco_instances]
-    set nets [eco_nets]
+# Time the routed design on extracted wires
+# Extraction runs in a session of its own, on a database file, since it drops the router's
+# patches from the wires of the session that runs it.
+eco_read_extracted $::env(RESULTS_DIR)/5_2_route.odb $::env(RESULTS_DIR)/5_3_eco_0.spef \
+    $::env(LOG_DIR)/5_3_eco_extract_0.log
+set state [eco_report routed]
+set changed 0
+set rerouted {}
+
+# Size and route again where slew, capacitance or hold fails
+if {[dict get $state slew] || [dict get $state cap] || [dict get $state hold] < $::env(SRA_ECO_HOLD_MARGIN)} {
+    # Record every cell and each net's pins
+    set cells [dict create]
+    foreach inst [$::eco_block getInsts] {
+        dict set cells [$inst getName] [eco_cell_state $inst]
+    }
+    set nets [dict create]
+    foreach net [$::eco_block getNets] {
+        if {![$net isSpecial]} {
+            dict set nets [$net getName] [eco_net_pins $net]
+        }
+    }
 
     # Size only, so that the extracted parasitics still hold
-    # The router's callbacks must be set up before the resizer swaps a master (it stopped
-    # with signal 11 in GlobalRouter::addDirtyNet without them).
+    # The global router follows every edit from here on, so that the changed nets get new
+    # guides and every other net keeps its own. Its callbacks must also be set up before the
+    # resizer swaps a master (it stopped with signal 11 in GlobalRouter::addDirtyNet without
+    # them).
     global_route -start_incremental
     set_dont_use $::env(DONT_USE_CELLS)
 
@@ -91,10 +110,10 @@ proc eco_size_round {} {
     set locked {}
     foreach inst [$::eco_block getInsts] {
         set name [$inst getName]
-        if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $instances $name]} {
+        if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells $name]} {
             continue
         }
-        if {[dict get $instances $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+        if {[dict get $cells $name] eq [eco_cell_state $inst]} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
@@ -105,66 +124,140 @@ proc eco_size_round {} {
     }
     check_placement -verbose
 
-    # Count what changed
-    set touched 0
+    # Collect the changed cells and the nets to route again
+    # A net is routed again when it is new, when its pins changed, or when one of its cells
+    # was added, resized or moved.
+    set changed_cells {}
     set new_cells 0
-    set changed_cells 0
+    set touched [dict create]
     foreach inst [$::eco_block getInsts] {
         set name [$inst getName]
-        if {![dict exists $instances $name]} {
+        if {[dict exists $cells $name] && [dict get $cells $name] eq [eco_cell_state $inst]} {
+            continue
+        }
+        if {![dict exists $cells $name]} {
             incr new_cells
-        } elseif {[dict get $instances $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-            incr changed_cells
+        }
+        lappend changed_cells $name
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] $net
+            }
         }
     }
     foreach net [$::eco_block getNets] {
         set name [$net getName]
         if {![$net isSpecial] && (![dict exists $nets $name] || [dict get $nets $name] ne [eco_net_pins $net])} {
-            incr touched
+            dict set touched $name $net
         }
     }
-    puts "eco: added $new_cells cells, resized or moved $changed_cells, changed $touched nets"
+    puts "eco: added $new_cells cells, resized or moved [expr {[llength $changed_cells] - $new_cells}], [dict size $touched] nets to route again"
 
-    # Route every signal net again
-    # The router on this version takes up every net again on a routed database: with only
-    # the touched nets' wires removed, its first pass over run K's layout had 868,000
-    # violations, over the old wires of the others.
+    # Route the changed nets globally
     global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-    set removed 0
+
+    # Route the touched nets again, in sessions of their own
+    # Every other net keeps its wires and its guides, so that the router can move a neighbour
+    # that stands in the way of a new pin. With the others held, it left shorts at new pins.
+    # The router stops with DRT-1231 on a pin without an access point, which can lie on an
+    # untouched net that it takes up as a neighbour. That net is then routed again as well,
+    # and the route starts over in a new session. Started over in the same session, the
+    # router kept the stopped attempt's partial wires and left 124 markers that it could
+    # not mend.
+    set sized $::env(RESULTS_DIR)/5_3_eco_sized.odb
+    set routed $::env(RESULTS_DIR)/5_3_eco_routed.odb
+    set listed $::env(RESULTS_DIR)/5_3_eco_nets.txt
+    orfs_write_db $sized
+    set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
+    set route_start [clock seconds]
+    for {set attempt 1} {1} {incr attempt} {
+        set file [open $listed w]
+        puts $file [join [dict keys $touched] "\n"]
+        close $file
+        set log $::env(LOG_DIR)/5_3_eco_route_$attempt.log
+        puts "eco: route attempt $attempt on [dict size $touched] nets, log $log"
+        file delete $routed
+        set failed [catch {
+            exec env ECO_ROUTE_ODB=$sized ECO_ROUTE_NETS=$listed ECO_ROUTE_RESULT=$routed \
+                ECO_ROUTE_DRC=$::env(REPORTS_DIR)/5_3_eco_drc.rpt ECO_ROUTE_MAZE=$::env(RESULTS_DIR)/maze_eco.log \
+                $openroad -exit -no_init -no_splash -threads [thread_count] \
+                [file join $::eco_scripts eco_route.tcl] >& $log
+        }]
+        if {!$failed} {
+            break
+        }
+        set file [open $log]
+        set text [read $file]
+        close $file
+        if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
+            error "eco: the detailed route failed, see $log"
+        }
+        if {$attempt >= $::env(SRA_ECO_ROUTE_ATTEMPTS)} {
+            error "eco: the detailed route still stops on a pin without access point after $attempt attempts"
+        }
+        set iterm [$::eco_block findITerm $pin]
+        if {$iterm eq "NULL"} {
+            error "eco: no cell pin $pin, see $log"
+        }
+        set net [$iterm getNet]
+        dict set touched [$net getName] $net
+        puts "eco: pin $pin has no access point, so its net [$net getName] is routed again"
+    }
+    set route_time [expr {[clock seconds] - $route_start}]
+    eco_route_markers $::env(REPORTS_DIR)/5_3_eco_drc.rpt [dict keys $touched] $changed_cells
+
+    # Copy the changed wires into this session
+    # A wire refers to its vias by number, which both databases share as long as the router
+    # made no via of its own.
+    set routed_db [odb::dbDatabase_create]
+    odb::read_db $routed_db $routed
+    set routed_block [[$routed_db getChip] getBlock]
+    if {[llength [$routed_block getVias]] != [llength [$::eco_block getVias]]} {
+        error "eco: the router made vias of its own, so its wires can't be copied"
+    }
+    set moved {}
     foreach net [$::eco_block getNets] {
-        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set routed_net [$routed_block findNet [$net getName]]
+        if {[eco_wire_state $routed_net] eq [eco_wire_state $net]} {
+            continue
+        }
+        if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
-            incr removed
+        }
+        if {[$routed_net getWire] ne "NULL"} {
+            [odb::dbWire_create $net] append [$routed_net getWire]
+        }
+        if {![dict exists $touched [$net getName]]} {
+            lappend moved [$net getName]
         }
     }
-    puts "eco: removed the wires of $removed nets"
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt \
-        -output_maze $::env(RESULTS_DIR)/maze_eco.log -verbose 1 -drc_report_iter_step 5
+    odb::dbDatabase_destroy $routed_db
+
     if {[check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]} {
         error "eco: antenna violations after the detailed route"
     }
     if {![design_is_routed]} {
         error "eco: nets are left unrouted after the detailed route"
     }
-}
 
-# Time the routed design on extracted wires
-# Extraction runs in a session of its own, on a database file, since it drops the router's
-# patches from the wires of the session that runs it.
-eco_read_extracted $::env(RESULTS_DIR)/5_2_route.odb $::env(RESULTS_DIR)/5_3_eco_0.spef \
-    $::env(LOG_DIR)/5_3_eco_extract_0.log
-set state [eco_report routed]
-set changed 0
+    # List the touched nets and the neighbours that the router moved
+    set rerouted [lsort [concat [dict keys $touched] $moved]]
+    puts "eco: routed [llength $rerouted] nets again ([dict size $touched] touched, [llength $moved] neighbours moved by the router) in $route_time s"
 
-# Size and route again where slew, capacitance or hold fails
-if {[dict get $state slew] || [dict get $state cap] || [dict get $state hold] < $::env(SRA_ECO_HOLD_MARGIN)} {
-    eco_size_round
-    orfs_write_db $::env(RESULTS_DIR)/5_3_eco_routed.odb
-    eco_read_extracted $::env(RESULTS_DIR)/5_3_eco_routed.odb $::env(RESULTS_DIR)/5_3_eco_1.spef \
+    eco_read_extracted $routed $::env(RESULTS_DIR)/5_3_eco_1.spef \
         $::env(LOG_DIR)/5_3_eco_extract_1.log
     set state [eco_report "sized and routed again"]
     set changed 1
 }
+set file [open $::env(REPORTS_DIR)/eco_rerouted_nets.txt w]
+foreach name $rerouted {
+    puts $file $name
+}
+close $file
 
 # Swap setup paths short of the margin to SLVT, keeping the hold floor
 if {[dict get $state setup] < $::env(SRA_ECO_SETUP_MARGIN)} {
@@ -176,4 +269,4 @@ if {[dict get $state setup] < $::env(SRA_ECO_SETUP_MARGIN)} {
 if {$changed} {
     orfs_write_db $::env(RESULTS_DIR)/5_3_eco.odb
 }
-puts "eco: done"
+puts "eco: done, [llength $rerouted] nets routed again, [expr {[clock seconds] - $eco_start}] s"

@@ -344,6 +344,69 @@ proc eco_read_extracted {odb spef log} {
     set ::eco_view hold
 }
 
+# Route the listed nets of a database file again, in a session of its own
+# The clock roots route at double spacing (a non-default rule) and taper at their pins.
+# Seen with the rule, the router finds spacing markers on their old wires against the
+# supply rails that it can mend only by moving the roots, so it runs every pass, and it
+# writes them back without their tapers. So the router sees them without the rule, and
+# their wires are kept in detached copies and put back after the route. New wires beside
+# them keep the LEF's spacing, which sign-off holds them to.
+proc eco_route_session {} {
+    foreach name {ECO_ROUTE_ODB ECO_ROUTE_NETS ECO_ROUTE_RESULT ECO_ROUTE_DRC ECO_ROUTE_MAZE SRA_ECO_ROUTE_PASSES} {
+        if {![info exists ::env($name)] || $::env($name) eq ""} {
+            error "eco_route: $name is not set"
+        }
+    }
+    read_db $::env(ECO_ROUTE_ODB)
+    set block [ord::get_db_block]
+
+    # Remove the wires of the listed nets
+    set file [open $::env(ECO_ROUTE_NETS)]
+    set names [split [string trim [read $file]] "\n"]
+    close $file
+    set listed [dict create]
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "eco_route: no net $name"
+        }
+        dict set listed $name 1
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+
+    # Set aside the rule and wires of the other clock roots
+    set set_aside {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getNonDefaultRule] eq "NULL" || [dict exists $listed [$net getName]]
+            || [$net getWire] eq "NULL"} {
+            continue
+        }
+        set holder [odb::dbNet_create $block eco_set_aside_[llength $set_aside]]
+        set copy [odb::dbWire_create $holder]
+        $copy append [$net getWire]
+        $copy detach
+        odb::dbNet_destroy $holder
+        lappend set_aside [list $net $copy [$net getNonDefaultRule]]
+        $net setNonDefaultRule NULL
+    }
+    puts "eco_route: [llength $names] nets to route, wires of [llength $set_aside] clock roots set aside"
+
+    # Route, keeping every other net's wires and guides
+    detailed_route -output_drc $::env(ECO_ROUTE_DRC) -output_maze $::env(ECO_ROUTE_MAZE) \
+        -droute_end_iter $::env(SRA_ECO_ROUTE_PASSES) -verbose 1
+
+    foreach entry $set_aside {
+        lassign $entry net copy rule
+        odb::dbWire_destroy [$net getWire]
+        $copy attach $net
+        $net setNonDefaultRule $rule
+    }
+    write_db $::env(ECO_ROUTE_RESULT)
+    puts "eco_route: wrote $::env(ECO_ROUTE_RESULT)"
+}
+
 # Find an instance's centre in um
 proc eco_center {inst} {
     set box [$inst getBBox]
