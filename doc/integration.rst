@@ -35,6 +35,28 @@ ECO on release 1.0's layout, and nothing else changes for you:
 * A read of 0x18 now gets OKAY. In release 1.0 it got SLVERR, as an unmapped
   offset.
 
+Release 1.2
+-----------
+
+Release 1.2 is a new layout of release 1.1's function that draws about half
+the power. Each register file's clocks are gated by its own enables, and
+the register files are clocked ahead of their registers (see Stateful
+counter stage: specification, Register file clocks). For you:
+
+* The ports, their behaviour and the registers are release 1.1's.
+* The flow draws every pin as release 1.1's pin order gives it, so the
+  abstract and the pin order are meant to equal ``views/1.1``. The views of
+  release 1.2 go to ``views/1.2``. They are not committed yet, because no
+  layout of release 1.2 with the fixed pins has been finished and signed off.
+* The timing models are new. Take them with the release 1.2 GDS and time
+  your top level again.
+* In run W, a development layout of release 1.2, the block drew 118.8 mW at
+  TT on the bench's workload, against 237.2 mW for release 1.1, and dropped
+  1.19% on its worse supply. Both figures rest on the register files'
+  typical-only view and are estimates. That view charges every clock edge
+  of a register file alike, so the saving is the view's. A register file
+  that charged little for a disabled edge would save much less.
+
 Views
 -----
 
