@@ -21,7 +21,7 @@ The figures below are from run W, a development run (`runs/release_1_2.rst`): a 
 | Release 1.0's targets (setup, clocks, slew, IR, routing, DRC, LVS, equivalence, coverage, mutants, own checks) | as release 1.0 | setup +13.1 ps, port skew 25.9 ps, IR 1.19%, all own checks pass | met in run W |
 | Abstract pins and pin order equal to release 1.1's | byte-equal | 647 pins moved by the pin placer | open: fixed from `8e1c419`, not yet run to the end |
 | Views in `views/1.2` with `[[rebuilt]]` | committed and equal | not committed | open |
-| ECO stage routes only touched nets | one full detailed route a build | run W rerouted 46,320 nets (41 min) | open |
+| ECO stage routes only touched nets | one full detailed route a build | run W rerouted 46,320 nets (41 min); the stage of `32e26d3` routed 977 on run V's layout (`runs/eco_stage_12.rst`) | open: not yet run in a whole flow |
 | Release run | whole `make signoff SIGNOFF_FLAGS=--release` | not made | open |
 
 Run W's worst hold at SS is +3.2 ps (`scan_in[12]` to its chain's head), over sign-off's limit of 0 but under the 5 ps that the flow keeps. Its clock slew at the input of one gate buffer reached 61.8 ps at TT, a tree pin that sign-off's `clocks` check does not judge; commit `8e1c419` moves those buffers. Placed cells fell from 49,177 to 44,888 with the hold buffers. The tag registers' clocks (3.85 mW, the next part of the breakdown) were not gated.
