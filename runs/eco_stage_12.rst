@@ -118,9 +118,8 @@ What failed or went unchecked
 * The two stopped attempts took 18 of the route's 35 minutes, so the stage
   is only 5 minutes shorter than run V's. Without them it would take about
   23 minutes.
-* Only the fill stage ran. The final report, the views and sign-off
-  (routing, DRC, LVS and timing) did not run on its layout, and neither did
-  a whole flow from the RTL.
+* On run V's layout only the fill stage ran. The final report, the views and
+  sign-off (routing, DRC, LVS and timing) did not run on its layout.
 * The router's own final report is the only marker check. No DRC ran apart
   from the router's, and the new wires beside the clock roots, at the LEF's
   spacing, were not checked against sign-off's routing rules.
@@ -131,3 +130,23 @@ What failed or went unchecked
 * After the trials the route session was moved from a script fed on the
   standard input into ``flow/scripts/eco_route.tcl``, and a guard for a pin
   name that names no cell pin was added. Neither version ran again.
+
+In a whole flow
+---------------
+
+Run X of release 1.2 (flow of commit ``8e1c419``) took the stage of commit
+``32e26d3`` for its fill stage, on its own first detailed route (43 min 56 s).
+The router needed one attempt:
+
+::
+
+   eco: routed worst setup -21.8 ps (func), worst hold 2.1 ps (func and shift), 90 slew and 0 capacitance violations
+   eco: added 109 cells, resized or moved 57, 362 nets to route again
+   eco: 0 router markers on the change, 0 on untouched wires
+   eco: routed 393 nets again (362 touched, 31 neighbours moved by the router) in 1066 s
+   eco: sized and routed again worst setup -3.2 ps (func), worst hold 8.6 ps (func and shift), 0 slew and 0 capacitance violations
+   eco: threshold swapped worst setup 12.0 ps (func), worst hold 5.3 ps (func and shift), 0 slew and 0 capacitance violations
+   eco: done, 393 nets routed again, 1387 s
+
+The stage took 23 min against run W's 41 min with every net routed again.
+Sign-off did not run on run X's layout in its session.
