@@ -10,7 +10,7 @@ The die is 174.96 by 136.08 um (aspect 1.286, 23,808.6 um2) around a core of 170
 
 **Release 1.2 is in progress and not signed off.** It reimplements release 1.1's function for lower power, with the same ports, pins, pin order and outline, so that top level only swaps the views. Each register file's `rclk` and `wclk` has its own clock gate, enabled by the registered enable that the register file samples, and the register files are clocked ahead of their registers so that their 50 ps input hold is met by arrival (`doc/plan.rst`, Register file clocks; review rows G1 to G14 in `doc/design_review.rst`). The main tree is release 1.2's source: release 1.1's RTL and reference model are folded into `rtl/` and `model/`, and the bench is release 1.1's, now locked. Releases 1.0 and 1.1 are rebuilt exactly from their release commit `153d4f1` and signed off by `make release-1.1` (not run since the restructuring), and their views stay in `views/` and `views/1.1/`.
 
-The figures below are from run W, a development run (`runs/release_1_2.rst`): a whole `make signoff` at 8 threads of commit `f0b8af1` (flow) and `68bc2df` (sign-off and own checks). Its sign-off ended `SIGNOFF FAIL`, with every check of the design passing and three project checks failing (`rebuilt`: no views of release 1.2 committed; `record`: `runs/signoff.csv` holds release 1.1's figures; `goals`: the run's hold goal was over every corner, see below). Every own check passed. Run W's pins are not release 1.1's, so its views were not committed; commit `8e1c419` fixes the pins, and run X, which started from it, did not finish in its session. Release 1.2's release run has not been made.
+The figures below are from run W, a development run (`runs/release_1_2.rst`): a whole `make signoff` at 8 threads of commit `f0b8af1` (flow) and `68bc2df` (sign-off and own checks). Its sign-off ended `SIGNOFF FAIL`, with every check of the design passing and three project checks failing (`rebuilt`: no views of release 1.2 committed; `record`: `runs/signoff.csv` holds release 1.1's figures; `goals`: the run's hold goal was over every corner, see below). Every own check passed. Run W's pins are not release 1.1's, so its views were not committed. Run X (flow of commit `8e1c419`, which fixes the pins, with the ECO stage of `32e26d3`) reached the routed and ECO'd layout in its session (setup +12.0 ps, hold +5.3 ps, no slew miss, by the ECO stage's own timing), but its sign-off did not run. Release 1.2's release run has not been made.
 
 | Target of release 1.2 | Bound | Run W | State |
 |---|---|---|---|
@@ -21,7 +21,7 @@ The figures below are from run W, a development run (`runs/release_1_2.rst`): a 
 | Release 1.0's targets (setup, clocks, slew, IR, routing, DRC, LVS, equivalence, coverage, mutants, own checks) | as release 1.0 | setup +13.1 ps, port skew 25.9 ps, IR 1.19%, all own checks pass | met in run W |
 | Abstract pins and pin order equal to release 1.1's | byte-equal | 647 pins moved by the pin placer | open: fixed from `8e1c419`, not yet run to the end |
 | Views in `views/1.2` with `[[rebuilt]]` | committed and equal | not committed | open |
-| ECO stage routes only touched nets | one full detailed route a build | run W rerouted 46,320 nets (41 min); the stage of `32e26d3` routed 977 on run V's layout (`runs/eco_stage_12.rst`) | open: not yet run in a whole flow |
+| ECO stage routes only touched nets | one full detailed route a build | run W rerouted 46,320 nets (41 min); in run X the stage of `32e26d3` rerouted 393 (362 touched, 31 neighbours) in 23 min, with no marker (`runs/eco_stage_12.rst`) | done in run X's flow; its sign-off not run |
 | Release run | whole `make signoff SIGNOFF_FLAGS=--release` | not made | open |
 
 Run W's worst hold at SS is +3.2 ps (`scan_in[12]` to its chain's head), over sign-off's limit of 0 but under the 5 ps that the flow keeps. Its clock slew at the input of one gate buffer reached 61.8 ps at TT, a tree pin that sign-off's `clocks` check does not judge; commit `8e1c419` moves those buffers. Placed cells fell from 49,177 to 44,888 with the hold buffers. The tag registers' clocks (3.85 mW, the next part of the breakdown) were not gated.
