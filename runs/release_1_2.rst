@@ -217,3 +217,29 @@ What failed or went unchecked
 * The tag registers' clocks (3.85 mW) were not gated.
 * Placed cells fell from 49,177 to 44,888, by the hold buffers that are no
   longer needed.
+
+Run X
+-----
+
+Run X took the flow of commit ``8e1c419`` (pins fixed, the gates' buffers
+beside their tree twins) and, from its fill stage on, the ECO stage of
+``32e26d3`` (ECO stage on the touched nets only, In a whole flow). Its
+session ended after ``make final``, ``make handoff-views`` and
+``make gate-clock-check`` at SS; sign-off did not run.
+
+* Its abstract and pin order are byte-equal to ``views/1.1``.
+* At the tree stage, 2,226 hold cells, none into a register file.
+* The ECO stage ended at setup +12.0 ps, hold +5.3 ps, no slew miss, by its
+  own timing.
+* ``make gate-clock-check`` failed at SS:
+
+  ::
+
+     check_gate_clocks: FAIL: pipes[2].banks[5].memory.macro/rclk is not clocked ahead of its registers
+     check_gate_clocks: SS offset -5.8 to 39.4 ps, slew 32.3 to 34.0 ps over 48 clock pins
+
+  With the buffer beside its twin, the long wire is on the buffer's output,
+  and the offset shrank (5.7 to 25.7 ps at FF at the tree stage, against 11
+  to 29 ps in run W). One register file is now clocked after its registers
+  at SS. The fix is still to be chosen: the buffer between twin and gates,
+  or the gates hung a level higher for the branches that run far.

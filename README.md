@@ -10,16 +10,16 @@ The die is 174.96 by 136.08 um (aspect 1.286, 23,808.6 um2) around a core of 170
 
 **Release 1.2 is in progress and not signed off.** It reimplements release 1.1's function for lower power, with the same ports, pins, pin order and outline, so that top level only swaps the views. Each register file's `rclk` and `wclk` has its own clock gate, enabled by the registered enable that the register file samples, and the register files are clocked ahead of their registers so that their 50 ps input hold is met by arrival (`doc/plan.rst`, Register file clocks; review rows G1 to G14 in `doc/design_review.rst`). The main tree is release 1.2's source: release 1.1's RTL and reference model are folded into `rtl/` and `model/`, and the bench is release 1.1's, now locked. Releases 1.0 and 1.1 are rebuilt exactly from their release commit `153d4f1` and signed off by `make release-1.1` (not run since the restructuring), and their views stay in `views/` and `views/1.1/`.
 
-The figures below are from run W, a development run (`runs/release_1_2.rst`): a whole `make signoff` at 8 threads of commit `f0b8af1` (flow) and `68bc2df` (sign-off and own checks). Its sign-off ended `SIGNOFF FAIL`, with every check of the design passing and three project checks failing (`rebuilt`: no views of release 1.2 committed; `record`: `runs/signoff.csv` holds release 1.1's figures; `goals`: the run's hold goal was over every corner, see below). Every own check passed. Run W's pins are not release 1.1's, so its views were not committed. Run X (flow of commit `8e1c419`, which fixes the pins, with the ECO stage of `32e26d3`) reached the routed and ECO'd layout in its session (setup +12.0 ps, hold +5.3 ps, no slew miss, by the ECO stage's own timing), but its sign-off did not run. Release 1.2's release run has not been made.
+The figures below are from run W, a development run (`runs/release_1_2.rst`): a whole `make signoff` at 8 threads of commit `f0b8af1` (flow) and `68bc2df` (sign-off and own checks). Its sign-off ended `SIGNOFF FAIL`, with every check of the design passing and three project checks failing (`rebuilt`: no views of release 1.2 committed; `record`: `runs/signoff.csv` holds release 1.1's figures; `goals`: the run's hold goal was over every corner, see below). Every own check passed. Run W's pins are not release 1.1's, so its views were not committed. Run X (flow of commit `8e1c419`, which fixes the pins, with the ECO stage of `32e26d3`) reached its final layout in its session (setup +12.0 ps, hold +5.3 ps, no slew miss, by the ECO stage's own timing), with its abstract and pin order byte-equal to `views/1.1`, but `make gate-clock-check` failed at SS on one register file clocked 5.8 ps after its registers, and its sign-off did not run. Release 1.2's release run has not been made.
 
 | Target of release 1.2 | Bound | Run W | State |
 |---|---|---|---|
 | `power_mw` (estimate: typical-only register file view) | at most 125 mW, derived from release 1.1's breakdown (`runs/power_1_1.rst`) | 118.8 mW (release 1.1: 237.2) | met in run W |
 | Hold at FF, `func` and `shift` | at least 5 ps | +6.1 ps in both | met in run W |
 | Hold-fix cells | at most half of release 1.0's 5,963 in the netlist (5,151 by the flow's lines) | 2,502 in the netlist (2,203 by the flow's lines), none into a register file | met in run W |
-| Register file clock offset and slew | ahead of the launching registers; 60 ps at TT | 11.3 to 34.2 ps ahead at FF, 18.7 to 47.4 at SS; 23.0 ps at TT | met in run W (`make gate-clock-check`) |
+| Register file clock offset and slew | ahead of the launching registers; 60 ps at TT | 11.3 to 34.2 ps ahead at FF, 18.7 to 47.4 at SS; 23.0 ps at TT | met in run W; failed in run X at SS (-5.8 ps on one pin) |
 | Release 1.0's targets (setup, clocks, slew, IR, routing, DRC, LVS, equivalence, coverage, mutants, own checks) | as release 1.0 | setup +13.1 ps, port skew 25.9 ps, IR 1.19%, all own checks pass | met in run W |
-| Abstract pins and pin order equal to release 1.1's | byte-equal | 647 pins moved by the pin placer | open: fixed from `8e1c419`, not yet run to the end |
+| Abstract pins and pin order equal to release 1.1's | byte-equal | 647 pins moved by the pin placer | byte-equal in run X (`8e1c419`); its sign-off not run |
 | Views in `views/1.2` with `[[rebuilt]]` | committed and equal | not committed | open |
 | ECO stage routes only touched nets | one full detailed route a build | run W rerouted 46,320 nets (41 min); in run X the stage of `32e26d3` rerouted 393 (362 touched, 31 neighbours) in 23 min, with no marker (`runs/eco_stage_12.rst`) | done in run X's flow; its sign-off not run |
 | Release run | whole `make signoff SIGNOFF_FLAGS=--release` | not made | open |
