@@ -80,7 +80,9 @@ export HOLD_SLACK_MARGIN ?= 10
 export SRA_CLOCK_REACH ?= 40
 
 # Levels of the register tree above the leaf from which the register file clock gates hang
-export SRA_GATE_TREE_LEVELS ?= 2
+export SRA_GATE_TREE_LEVELS ?= 3
+# Register files whose clock gates share one buffer at most
+export SRA_GATE_SHARE ?= 3
 
 # ECO on the routed design, before the fill cells
 # Run K's routed layout missed setup by 20 ps and the slew limit on 26 pins at SS, where the

@@ -85,17 +85,22 @@ proc parent_buffer {buffer} {
     return ""
 }
 
-# Hang each register file's two clock gates on their own buffer beside them
-# The buffer is a sibling of the register tree buffer SRA_GATE_TREE_LEVELS levels above the
-# leaf nearest the register file, so that the register file is clocked ahead of its
-# registers by the planned offset, the gate's delay included.
+# Hang the register files' clock gates on buffers of their own
+# Each register file's tap is the register tree buffer SRA_GATE_TREE_LEVELS levels above the
+# leaf nearest it, so that the register file is clocked ahead of its registers by the
+# planned offset, the gate's delay included. Register files that share a tap share a
+# sibling of it, on the same input net: at three levels a sibling for each of the 24
+# register files put 12 more loads on each first-level net and made every register below
+# it 11 ps later at SS, which the input ports' paths to the clock gates near the root lose.
+# At two levels the offset was 13 to 40 ps at SS at the clock tree stage, and routing took
+# up to 21 ps of it (run X: one register file 5.8 ps behind its registers at SS).
 set levels $::env(SRA_GATE_TREE_LEVELS)
 set gates [dict create]
 foreach entry $::gate_clock_pins {
     lassign $entry inst_name pin gate_name net_name
     dict lappend gates $inst_name [list $gate_name $net_name]
 }
-set index 0
+set taps [dict create]
 dict for {inst_name entries} $gates {
     set inst [$block findInst $inst_name]
     set gate_iterms {}
@@ -134,16 +139,43 @@ dict for {inst_name entries} $gates {
         }
         set tap $parent
     }
-
-    # Place the buffer beside the tree buffer that it copies
-    # Placed beside the gates, it hung a long wire on the tree's net: in run W that gave
-    # 61.8 ps of slew at TT at its input. Beside its twin the long wire is its own output's.
-    lassign [center [$tap getBBox]] x y
-    set buffer [sibling_buffer $tap gate_$index $gate_iterms $x $y]
-    puts [format "cts_repair: %s gated by %s, clocked by %s, a sibling of %s %d levels above its leaf %.1f um away" \
-        $inst_name [join [lmap entry $entries {lindex $entry 0}]] [$buffer getName] [$tap getName] $levels $best_distance]
-    incr index
+    dict lappend taps [$tap getName] [list $inst_name $gate_iterms $gx $gy]
+    puts [format "cts_repair: %s gated by %s, tapped at %s %d levels above its leaf %.1f um away" \
+        $inst_name [join [lmap entry $entries {lindex $entry 0}]] [$tap getName] $levels $best_distance]
 }
+
+# Place each sibling beside the tree buffer that it copies
+# Placed beside the gates, it hung a long wire on the tree's net: in run W that gave
+# 61.8 ps of slew at TT at its input. Beside its twin the long wire is its own output's.
+# A sibling serves at most SRA_GATE_SHARE register files, the nearest ones together. At the
+# clock tree stage one sibling for five register files left the furthest 19 ps ahead at
+# SS and the nearest 57; three at most gave 31.6 to 58.9 ps and moved the registers 4 ps.
+set share $::env(SRA_GATE_SHARE)
+set index 0
+dict for {tap_name users} $taps {
+    set tap [$block findInst $tap_name]
+    lassign [center [$tap getBBox]] x y
+    while {[llength $users]} {
+        lassign [lindex $users 0] first_name first_iterms fx fy
+        set ranked [lsort -real -index 0 [lmap user [lrange $users 1 end] {
+            list [expr {abs([lindex $user 2] - $fx) + abs([lindex $user 3] - $fy)}] $user
+        }]]
+        set group [list [lindex $users 0]]
+        foreach entry [lrange $ranked 0 [expr {$share - 2}]] {
+            lappend group [lindex $entry 1]
+        }
+        set users [lmap user $users {if {$user in $group} continue; set user}]
+        set iterms {}
+        foreach user $group {
+            lappend iterms {*}[lindex $user 1]
+        }
+        set buffer [sibling_buffer $tap gate_$index $iterms $x $y]
+        puts [format "cts_repair: %s, a sibling of %s, clocks the gates of %s" \
+            [$buffer getName] $tap_name [join [lmap user $group {lindex $user 0}]]]
+        incr index
+    }
+}
+puts "cts_repair: [dict size $gates] register files' clock gates on $index sibling buffers, $levels levels above their leaves"
 
 # Give flops far from their leaf buffer a sibling buffer of their own
 # The tree builder hangs a gated clock's sinks on leaves by count: on run M it drove
