@@ -535,7 +535,7 @@ read data path gains what the inputs lose.
      - 32 ps
      - 22 ps
      - 17 ps
-   * - Offset, planned from the clock tree stage
+   * - Offset at the clock tree stage, two levels (run W)
      - 21 to 44 ps
      - 15 to 35 ps
      - 11 to 29 ps
@@ -543,17 +543,49 @@ read data path gains what the inputs lose.
      - 18.7 to 47.4 ps
      - 14.4 to 38.9 ps
      - 11.3 to 34.2 ps
+   * - Offset, measured on run X's final layout (two levels, buffers beside
+       their tree twins)
+     - -5.8 to 39.4 ps
+     -
+     -
+   * - Offset at the clock tree stage, three levels, three register files a
+       buffer (run X's placement)
+     - 31.6 to 58.9 ps
+     - 19.9 to 46.8 ps
+     - 12.1 to 39.7 ps
+   * - Offset, measured on run Z's final layout
+     - 20.6 to 65.2 ps
+     - 16.3 to 50.6 ps
+     - 13.1 to 42.3 ps
    * - Clock pin slew, run W
      - 32 to 34 ps
      - 22 to 23 ps
      - 16 to 17 ps
 
-The gates hang on a copy of the register tree buffer two levels above the
-leaf nearest each register file, whose two buffer stages give the offset
-less the gate's own delay. Four levels took the gates to the tree's first
-level, from where their long branches moved the registers' skew and needed
-more hold buffers than two levels did (4,693 against 4,234 at the clock tree
-stage, before delay cells were allowed). Three levels were not tried. ``make gate-clock-check`` measures the
+The gates hang on a copy of a register tree buffer, on the same input net,
+three levels above the leaf nearest each register file, so that the three
+buffer stages below that point in the registers' path give the offset less
+the gate's own delay. The copy stands beside the tree buffer that it copies,
+so that the long wire to the gates is its own output and not the tree's.
+Register files that share that tree buffer share its copy, three at most, the
+nearest together.
+
+Two levels were measured first. Their copy beside the gates put a long wire
+on the tree's net (61.8 ps of slew at TT at a copy's input in run W); beside
+its twin the offset shrank, and routing took up to 21 ps more of it, which
+left one register file 5.8 ps behind its registers at SS in run X. Four
+levels took the gates to the tree's first level, from where their long
+branches moved the registers' skew and needed more hold buffers than two
+levels did (4,693 against 4,234 at the clock tree stage, before delay cells
+were allowed). At three levels, one copy for each register file gave 42 to
+76 ps at SS but put 12 more loads on each first-level net, which made every
+register 11 ps later and the worst setup path 8 ps worse at the clock tree
+stage (from ``snap_tready`` to a scan clock gate near the root, whose
+latency does not move). One copy for all the register files of a tree
+buffer left the furthest of five 19 ps ahead at SS. Three at most gave
+31.6 to 58.9 ps at SS, the registers 4 ps later, setup as at two levels
+(-9.8 ps against -9.2 before global route) and 2,174 hold buffers against
+2,191. ``make gate-clock-check`` measures the
 offset and slew of all 48 clock pins on the final layout at each corner.
 
 The static IR drop budget is 2% of the supply on VDD and on VSS, with 2.5 mW
