@@ -44,15 +44,17 @@ the register files are clocked ahead of their registers (see Stateful
 counter stage: specification, Register file clocks). For you:
 
 * The ports, their behaviour and the registers are release 1.1's.
-* The flow draws every pin as release 1.1's pin order gives it, so the
-  abstract and the pin order are meant to equal ``views/1.1``. The views of
-  release 1.2 go to ``views/1.2``. They are not committed yet, because no
-  layout of release 1.2 with the fixed pins has been finished and signed off.
-* The timing models are new. Take them with the release 1.2 GDS and time
-  your top level again.
-* In run W, a development layout of release 1.2, the block drew 118.8 mW at
+* The flow draws every pin as release 1.1's pin order gives it, and the
+  abstract and the pin order in ``views/1.2`` are byte-equal to
+  ``views/1.1``.
+* The timing models in ``views/1.2`` are new. Take them with the release 1.2
+  GDS and time your top level again.
+* Two outputs are slow in the slow model at 10 fF: ``dma_out_data[117]``
+  (332.9 ps) and ``dma_out_data[254]`` (310.6 ps). Put the receiving cell
+  close to these pins, or a cell whose input limit allows the transition.
+* In run Z, the layout of the release 1.2 views, the block drew 118.8 mW at
   TT on the bench's workload, against 237.2 mW for release 1.1, and dropped
-  1.19% on its worse supply. Both figures rest on the register files'
+  0.99% on its worse supply. Both figures rest on the register files'
   typical-only view and are estimates. That view charges every clock edge
   of a register file alike, so the saving is the view's. A register file
   that charged little for a disabled edge would save much less.

@@ -1,5 +1,5 @@
-Release 1.2: gated register file clocks, runs W and X
-=====================================================
+Release 1.2: gated register file clocks, runs W, X and Z
+========================================================
 
 Release 1.2 reimplements release 1.1's function for power. Each register
 file's ``rclk`` and ``wclk`` has its own clock gate, the register files are
@@ -9,7 +9,8 @@ commit ``f0b8af1`` for the flow (GDS) and ``68bc2df`` for the sign-off and
 own checks, which changed no flow input. It is a development run: its pins
 differ from release 1.1's, so it can't be released (see below). Run X
 started from commit ``8e1c419`` with the pins fixed and was not finished in
-its session.
+its session. Run Z, from commit ``ffcc6db``, taps the gates higher in the tree
+and gave the views of release 1.2 (see Run Z).
 
 Power
 -----
@@ -20,34 +21,43 @@ release 1.1 by part).
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20
+   :widths: 37 21 21 21
 
    * - Part (mW)
      - Run V (release 1.1)
      - Run W
+     - Run Z
    * - Register file clock pins
      - 136.925
+     - 20.730
      - 20.730
    * - Register files' control pins, read data, leakage
      - 3.326
      - 3.322
+     - 3.322
    * - Specification's 2.5 mW a register file
+     - 60.000
      - 60.000
      - 60.000
    * - Clock tree (gates included)
      - 9.452
      - 9.070
+     - 8.992
    * - Registers
      - 12.266
      - 12.316
+     - 12.305
    * - Hold buffers
      - 1.979
      - 0.553
+     - 0.540
    * - Other logic
      - 13.259
      - 12.850
+     - 12.888
    * - Block (``power_mw``)
      - 237.2
+     - 118.8
      - 118.8
 
 The goal, 125 mW, holds with 6.2 mW to spare. In run W every one of the 48
@@ -68,29 +78,36 @@ pass, so the two differ.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20
+   :widths: 37 21 21 21
 
    * - Count
      - Release 1.0 (run V)
      - Run W
+     - Run Z
    * - Hold cells in the final netlist
      - 5,963
      - 2,502
+     - 2,533
    * - By the flow's lines (tree, global route, ECO)
      - 5,151 (5,095, none printed, 56)
      - 2,203 (2,121, 1, 81)
+     - 2,497 (2,174, 255, 68)
    * - Feeding register file inputs
      - 309
+     - 0
      - 0
    * - Feeding scan inputs (``SI``)
      - 2,179
      - 1,380
+     - 1,336
    * - Feeding data inputs of flops
      - 2,485
      - 960
+     - 977
    * - Feeding logic inputs and scan enables
      - 996
      - 162
+     - 249
 
 Both counts are under half of release 1.0's (2,981 and 2,575). Two causes
 share the fall. The early register file clocks took the register files'
@@ -243,3 +260,187 @@ session ended after ``make final``, ``make handoff-views`` and
   to 29 ps in run W). One register file is now clocked after its registers
   at SS. The fix is still to be chosen: the buffer between twin and gates,
   or the gates hung a level higher for the branches that run far.
+
+Run Z
+-----
+
+Run Z is a whole ``make signoff FLOW_THREADS=8 SIGNOFF_THREADS=8`` of commit
+``ffcc6db`` in a worktree with ``build/`` linked to an empty folder and an
+empty ``HOME``. It differs from run X in one flow input: the register file
+gates are tapped three tree levels above their leaves, and one buffer serves
+at most three register files (``SRA_GATE_TREE_LEVELS``, ``SRA_GATE_SHARE``).
+It started at 00:37 and reached its final layout at 02:30 (through placement
+10 min, clock tree 3, global route 16, detailed route 52, ECO stage 26, final
+report 6), its views at 02:42 and the end of its sign-off and own checks at
+03:22.
+
+Tap of the register file gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each variant ran the clock tree stage alone on run X's placement, at 4
+threads. The offset is from ``scripts/check_gate_clocks.tcl`` on the tree
+stage's database with estimated wires; the register latency is the tree
+stage's report at ``core_control.acknowledge``, a register below every
+first-level net; setup and hold buffers are the stage's repair.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 16 12 14 14
+
+   * - Tap
+     - Offset SS (ps)
+     - Offset FF (ps)
+     - Register latency SS (ps)
+     - Setup after repair (ps)
+     - Hold buffers
+   * - Two levels, a buffer a register file (run X)
+     - 13.4 to 40.4
+     - 5.7 to 25.7
+     - 303.3
+     - -9.2
+     - 2,191
+   * - Three levels, a buffer a register file
+     - 42.3 to 76.4
+     - 22.1 to 49.7
+     - 314.5
+     - -17.3
+     - 2,214
+   * - Three levels, one buffer a tree buffer (up to five)
+     - 18.9 to 57.0
+     - 7.9 to 37.4
+     - 306.5
+     - -9.0
+     - 2,213
+   * - Three levels, two register files a buffer at most
+     - 32.8 to 68.4
+     - 13.4 to 44.1
+     - 308.9
+     - -11.8
+     - 2,162
+   * - Three levels, three at most (run Z)
+     - 31.6 to 58.9
+     - 12.1 to 39.7
+     - 307.3
+     - -9.8
+     - 2,174
+
+A buffer for each register file at three levels puts 12 more loads on each
+of the two first-level nets, and every register below them is clocked 11 ps
+later. The input ports' budgets ride on the registers' arrival, so the paths
+from ``snap_tready`` to the scan engine's clock gates near the root, whose
+latency does not move, lose it all. One buffer for all the register files of
+a tree buffer leaves the furthest of five at the end of a long wire. Three
+at most kept setup and latency near two levels' and raised the lowest offset
+at SS from 13.4 to 31.6 ps, so that it can lose the 21 ps that routing took
+from run X's worst pin and stay ahead.
+
+Figures
+~~~~~~~
+
+The ECO stage on the touched nets:
+
+::
+
+   eco: routed worst setup -30.2 ps (func), worst hold -1.2 ps (func and shift), 78 slew and 0 capacitance violations
+   eco: sized 69 drivers for a slew of 272 ps
+   eco: added 71 cells, resized or moved 58, 278 nets to route again
+   eco: routed 300 nets again (278 touched, 22 neighbours moved by the router) in 1203 s
+   eco: sized and routed again worst setup -4.7 ps (func), worst hold 9.4 ps (func and shift), 1 slew and 0 capacitance violations
+   eco: threshold swapped worst setup 11.6 ps (func), worst hold 7.2 ps (func and shift), 1 slew and 0 capacitance violations
+
+The route needed one attempt (no pin without access point). The slew left is
+at the output port ``dma_out_data[117]`` (332.9 ps at SS), which the ECO
+stage holds to 320 ps but sign-off does not judge (see below).
+
+Sign-off of run Z:
+
+::
+
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  faults       6 of 6 items passed, 95 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF FAIL sra_stage (not signed off): 29 passed; failed: rebuilt; not applicable: lock, frozen, antenna, levels
+
+``rebuilt`` failed because ``views/1.2`` was committed from this run after
+its sign-off started (commit ``9d36b4b``); the lock check was not applicable
+in the run's worktree. Every other check passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Run Z
+     - Run W
+   * - Setup, SS, ``func``
+     - +11.6 ps
+     - +13.1 ps
+   * - Hold, FF, ``func`` and ``shift``
+     - +7.9 ps
+     - +6.1 ps
+   * - Hold, SS and TT
+     - +11.4 ps, +9.9 ps
+     - +3.2 ps (SS)
+   * - Port skew (registers on port paths from the mean)
+     - 29.6 ps
+     - 25.9 ps
+   * - Clock slew at register clock pins, TT (sign-off ``clocks``)
+     - 40.8 ps
+     - 55.7 ps
+   * - IR drop
+     - 0.99% (6.96 mV)
+     - 1.19% (8.4 mV)
+   * - Power
+     - 118.78 mW
+     - 118.84 mW
+   * - Placed cells, SLVT share
+     - 44,871, 3.7%
+     - 44,888, 3.7%
+   * - Register file clock offset, SS / TT / FF
+     - 20.6 to 65.2 / 16.3 to 50.6 / 13.1 to 42.3 ps
+     - 18.7 to 47.4 / 14.4 to 38.9 / 11.3 to 34.2 ps
+   * - Register file clock pin slew, SS / TT / FF
+     - 33.1 to 34.9 / 22.0 to 23.6 / 16.2 to 17.9 ps
+     - 32.3 to 33.9 / 21.5 to 23.0 / 15.8 to 17.3 ps
+
+Every own check passed on run Z's final netlist and layout: the latency match
+on RTL and netlist (33,397 responses, 0 differences), the 16 scan chains
+shifted through, the reset X check on RTL and netlist, SLVT share, outline,
+abstract, the timing models (every arc within 1 ps or 1% of flat timing at SS
+and FF), the register file clock check at SS, TT and FF, the kit check, and
+the power breakdown with its gated-clock check; the bypassed gate and the two
+broken power tables were refused. ``make views`` passed, and the abstract and
+pin order are byte-equal to ``views/1.1``.
+
+Weaknesses found in run Z
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Clock slew at the register file gates' clock inputs. ``make final-report``
+  reads the slew at every clock pin: the worst is 101.2 ps at TT (108.4 at
+  SS) at ``pipes[0].banks[3].memory.write_gate.u_icg/CLK``, and 28 of the 48
+  gate inputs are over 60 ps at TT. Each gate buffer stands beside its tree
+  twin and drives up to six gate inputs at two or three register files, up
+  to about 100 um away, and the far ends of those wires are slow (the
+  buffers' own outputs are at 23 to 43 ps). Sign-off's ``clocks`` check
+  judges register clock pins (40.8 ps), and the register files' clock pins
+  are at 22 to 24 ps, so no check fails; timing includes these slews. Run W,
+  with the buffers beside the gates, had 61.8 ps at a buffer input instead.
+  A repeater beside the gates, whose delay the offset must then carry, is
+  the likely cure; it was not tried.
+* Output transitions. The slow timing model gives ``dma_out_data[117]``
+  332.9 ps and ``dma_out_data[254]`` 310.6 ps at 10 fF, against a worst of
+  275.3 ps in release 1.1; the median over the 1,022 outputs is 86.4 ps
+  (release 1.1: 82.2) and 10 outputs are over 250 ps (release 1.1: 9). The
+  pins are release 1.1's, and some output buffers stand up to 120 um
+  from their pins. No limit applies at a port inside the block, but a top
+  level cell with a 320 ps limit on its input would see
+  ``dma_out_data[117]`` over it. A second round of sizing and routing in
+  the ECO stage is the likely cure; it was not tried.
+* The registers are clocked about 4 ps later than with two levels, which
+  the input paths to the scan engine's clock gates near the root lose.
+* The tag registers' clocks (3.85 mW) are not gated.
+
+Layout
+~~~~~~
+
+``runs/route_192_z.png`` is run Z's final layout without fill.
