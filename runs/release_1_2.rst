@@ -425,8 +425,15 @@ Weaknesses found in run Z
   judges register clock pins (40.8 ps), and the register files' clock pins
   are at 22 to 24 ps, so no check fails; timing includes these slews. Run W,
   with the buffers beside the gates, had 61.8 ps at a buffer input instead.
-  A repeater beside the gates, whose delay the offset must then carry, is
-  the likely cure; it was not tried.
+  Two variants were tried afterwards at the tree stage alone, on run X's
+  placement, with code that is not in the repository. A ``BUFx12`` repeater
+  beside each register file's gates, fed by the shared buffer, took the
+  worst gate input to 20.7 ps at TT (run Z's tree stage: 92.1 ps, 26 over
+  60) with the registers' latency, setup (-9.8 ps) and hold buffers (2,171)
+  unchanged, but the offset fell to 20.2 to 48.0 ps at SS and 12.1 to 32.6
+  at FF, less margin for routing at SS than run Z had. Repeaters only for
+  register files more than 40 um from their buffer left one register file
+  7.3 ps ahead at SS. Neither was run further.
 * Output transitions. The slow timing model gives ``dma_out_data[117]``
   332.9 ps and ``dma_out_data[254]`` 310.6 ps at 10 fF, against a worst of
   275.3 ps in release 1.1; the median over the 1,022 outputs is 86.4 ps
