@@ -266,6 +266,17 @@ placed design. A record of each run that decided something follows the table.
      - 44,871 placed cells
      - 54.3%
 
+   * - AA release 1.2, release run
+     - 192
+     - GDS (``make signoff SIGNOFF_FLAGS=--release``), SIGNOFF PASS
+     - 0 (+11.6)
+     - 0
+     - +7.9 (FF), +11.4 (SS) / 0
+     - 0
+     - 0
+     - 44,871 placed cells
+     - 54.3%
+
 A WNS of 0 means that no endpoint fails, and the worst slack is given in
 parentheses. The utilization counts cells with taps and macros over the core.
 Runs D used a provisional three-bank outline of 191.1 by 147.0 um, runs G to K
@@ -279,8 +290,8 @@ ran one commit side by side and gave equal layouts, and run T is the release
 run (``release``). Run U is release 1.1's ECO on run T's final database
 (``eco_1_1``), and run V is the release run of releases 1.0 and 1.1 together
 (``release_1_1``). Run W is release 1.2's first whole sign-off, whose pins
-were not yet release 1.1's, and run Z the one that gave release 1.2's views
-(``release_1_2``). DRC counts the kit deck's
+were not yet release 1.1's, run Z the one that gave release 1.2's views, and run
+AA release 1.2's release run, equal to run Z (``release_1_2``). DRC counts the kit deck's
 findings.
 
 .. toctree::

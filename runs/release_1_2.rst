@@ -1,5 +1,5 @@
-Release 1.2: gated register file clocks, runs W, X and Z
-========================================================
+Release 1.2: gated register file clocks, runs W, X and Z and the release run
+============================================================================
 
 Release 1.2 reimplements release 1.1's function for power. Each register
 file's ``rclk`` and ``wclk`` has its own clock gate, the register files are
@@ -10,7 +10,8 @@ own checks, which changed no flow input. It is a development run: its pins
 differ from release 1.1's, so it can't be released (see below). Run X
 started from commit ``8e1c419`` with the pins fixed and was not finished in
 its session. Run Z, from commit ``ffcc6db``, taps the gates higher in the tree
-and gave the views of release 1.2 (see Run Z).
+and gave the views of release 1.2 (see Run Z). Run AA is the release run of
+commit ``a04261d`` (see Release run).
 
 Power
 -----
@@ -451,3 +452,68 @@ Layout
 ~~~~~~
 
 ``runs/route_192_z.png`` is run Z's final layout without fill.
+
+Release run
+-----------
+
+Run AA is a whole ``make signoff FLOW_THREADS=8 SIGNOFF_THREADS=8
+SIGNOFF_FLAGS=--release`` from a fresh clone of commit ``a04261d`` (run Z's
+build inputs, with ``views/1.2`` and ``runs/signoff.csv`` from run Z), with
+``build/`` linked to an empty folder, an empty ``HOME``, and nothing pulled
+into the checkout while it ran. The clone lay outside the project's folder,
+beside a link to the locked files, so the lock check ran. It ended:
+
+::
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  rebuilt      5 of 5 items passed, 5 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS sra_stage: 31 passed; not applicable: frozen, antenna, levels
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Step
+     - Ended
+     - Minutes
+   * - Synthesis to detailed placement
+     - 03:13
+     - 12
+   * - Clock tree
+     - 03:16
+     - 3
+   * - Global route
+     - 03:34
+     - 18
+   * - Detailed route
+     - 04:31
+     - 57
+   * - ECO stage (300 nets routed again in 1163 s)
+     - 04:56
+     - 25
+   * - Fill, final report, GDS
+     - 05:02
+     - 6
+   * - Hand-off views
+     - 05:17
+     - 15
+   * - Sign-off
+     - 05:38
+     - 21
+   * - Own checks
+     - 05:58
+     - 20
+
+Run AA repeated run Z exactly: its final netlist (``6_final.v``) and DEF are
+byte-equal to run Z's, every view that it built is byte-equal to
+``views/1.2``, its ECO stage printed the same lines, and every figure of its
+sign-off report equals run Z's but the bench's simulation time. Its own
+checks all passed, as run Z's did (the latency match on RTL and netlist, the
+16 chains, the reset X check, SLVT, outline, abstract, timing models, the
+register file clock check at each corner with its bypassed gate refused, the
+power breakdown with its broken tables refused, and the kit), and ``make
+signoff`` exited 0. The figures of release 1.2 are therefore run Z's (above):
+setup +11.6 ps at SS, hold +7.9 ps at FF in ``func`` and ``shift``, power
+118.78 mW, IR drop 0.99%, 44,871 placed cells.

@@ -4,29 +4,31 @@
 
 <img src="runs/route_192_r.png" width="420" alt="Final layout of run R without fill: logic in three horizontal bands, the 24 register files in eight columns of three, the pass-through registers along the west and east edges">
 
-The die is 174.96 by 136.08 um (aspect 1.286, 23,808.6 um2) around a core of 170.64 by 131.76 um (aspect 1.295). The specification is `doc/plan.rst`, the port and register behaviour `doc/interface.rst`, the review table `doc/design_review.rst`, the integration guide `doc/integration.rst`, the rebank plan `doc/rebank.rst` and the release notes `doc/release.rst` (1.0) and `doc/release_1_1.rst` (1.1).
+The die is 174.96 by 136.08 um (aspect 1.286, 23,808.6 um2) around a core of 170.64 by 131.76 um (aspect 1.295). The specification is `doc/plan.rst`, the port and register behaviour `doc/interface.rst`, the review table `doc/design_review.rst`, the integration guide `doc/integration.rst`, the rebank plan `doc/rebank.rst` and the release notes `doc/release.rst` (1.0), `doc/release_1_1.rst` (1.1) and `doc/release_1_2.rst` (1.2).
 
 ## Status
 
-**Release 1.2 is in progress and not signed off.** It reimplements release 1.1's function for lower power, with the same ports, pins, pin order and outline, so that top level only swaps the views. Each register file's `rclk` and `wclk` has its own clock gate, enabled by the registered enable that the register file samples, and the register files are clocked ahead of their registers so that their 50 ps input hold is met by arrival (`doc/plan.rst`, Register file clocks; review rows G1 to G14 in `doc/design_review.rst`). The main tree is release 1.2's source: release 1.1's RTL and reference model are folded into `rtl/` and `model/`, and the bench is release 1.1's, now locked. Releases 1.0 and 1.1 are rebuilt exactly from their release commit `153d4f1` and signed off by `make release-1.1` (not run since the restructuring), and their views stay in `views/` and `views/1.1/`.
+**Release 1.2 is the current release, and it is signed off.** It reimplements release 1.1's function for lower power, with the same ports, pins, pin order and outline, so that top level only swaps the views (`doc/release_1_2.rst`). Each register file's `rclk` and `wclk` has its own clock gate, enabled by the registered enable that the register file samples, and the register files are clocked ahead of their registers so that their 50 ps input hold is met by arrival (`doc/plan.rst`, Register file clocks; review rows G1 to G14 in `doc/design_review.rst`). The main tree is release 1.2's source: release 1.1's RTL and reference model are folded into `rtl/` and `model/`, and the bench is release 1.1's, now locked. Releases 1.0 and 1.1 are rebuilt exactly from their release commit `153d4f1` and signed off by `make release-1.1` (not run since the restructuring), and their views stay in `views/` and `views/1.1/`.
 
-The figures below are from run W, a development run (`runs/release_1_2.rst`): a whole `make signoff` at 8 threads of commit `f0b8af1` (flow) and `68bc2df` (sign-off and own checks). Its sign-off ended `SIGNOFF FAIL`, with every check of the design passing and three project checks failing (`rebuilt`: no views of release 1.2 committed; `record`: `runs/signoff.csv` holds release 1.1's figures; `goals`: the run's hold goal was over every corner, see below). Every own check passed. Run W's pins are not release 1.1's, so its views were not committed. Run X (flow of commit `8e1c419`, which fixes the pins, with the ECO stage of `32e26d3`) reached its final layout in its session (setup +12.0 ps, hold +5.3 ps, no slew miss, by the ECO stage's own timing), with its abstract and pin order byte-equal to `views/1.1`, but `make gate-clock-check` failed at SS on one register file clocked 5.8 ps after its registers, and its sign-off did not run. Release 1.2's release run has not been made.
+Its release run, run AA, is a whole `make signoff SIGNOFF_FLAGS=--release` from a fresh clone of commit `a04261d` with `build/` linked to an empty folder, an empty `HOME` and nothing pulled in, at 8 threads. It ended `SIGNOFF PASS sra_stage: 31 passed; not applicable: frozen, antenna, levels` with the release bars (lock, rebuilt, record and goals among the passed), and every own check passed. It repeated run Z exactly: final netlist and DEF byte-equal, every built view byte-equal to `views/1.2`, and every sign-off figure equal (`runs/release_1_2.rst`, Release run).
 
-| Target of release 1.2 | Bound | Run W | State |
+The figures below are from run Z (`runs/release_1_2.rst`), a whole `make signoff` at 8 threads of commit `ffcc6db`, whose views are the committed `views/1.2` (commit `9d36b4b`).
+
+| Target of release 1.2 | Bound | Run Z | State |
 |---|---|---|---|
-| `power_mw` (estimate: typical-only register file view) | at most 125 mW, derived from release 1.1's breakdown (`runs/power_1_1.rst`) | 118.8 mW (release 1.1: 237.2) | met in run W |
-| Hold at FF, `func` and `shift` | at least 5 ps | +6.1 ps in both | met in run W |
-| Hold-fix cells | at most half of release 1.0's 5,963 in the netlist (5,151 by the flow's lines) | 2,502 in the netlist (2,203 by the flow's lines), none into a register file | met in run W |
-| Register file clock offset and slew | ahead of the launching registers; 60 ps at TT | 11.3 to 34.2 ps ahead at FF, 18.7 to 47.4 at SS; 23.0 ps at TT | met in run W; failed in run X at SS (-5.8 ps on one pin) |
-| Release 1.0's targets (setup, clocks, slew, IR, routing, DRC, LVS, equivalence, coverage, mutants, own checks) | as release 1.0 | setup +13.1 ps, port skew 25.9 ps, IR 1.19%, all own checks pass | met in run W |
-| Abstract pins and pin order equal to release 1.1's | byte-equal | 647 pins moved by the pin placer | byte-equal in run X (`8e1c419`); its sign-off not run |
-| Views in `views/1.2` with `[[rebuilt]]` | committed and equal | not committed | open |
-| ECO stage routes only touched nets | one full detailed route a build | run W rerouted 46,320 nets (41 min); in run X the stage of `32e26d3` rerouted 393 (362 touched, 31 neighbours) in 23 min, with no marker (`runs/eco_stage_12.rst`) | done in run X's flow; its sign-off not run |
-| Release run | whole `make signoff SIGNOFF_FLAGS=--release` | not made | open |
+| `power_mw` (estimate: typical-only register file view) | at most 125 mW, derived from release 1.1's breakdown (`runs/power_1_1.rst`) | 118.8 mW (release 1.1: 237.2) | met |
+| Hold at FF, `func` and `shift` | at least 5 ps | +7.9 ps in both (SS +11.4, TT +9.9) | met |
+| Hold-fix cells | at most half of release 1.0's 5,963 in the netlist (5,151 by the flow's lines) | 2,533 in the netlist (2,497 by the flow's lines), none into a register file | met |
+| Register file clock offset and slew | ahead of the launching registers at every corner; 60 ps at TT | 20.6 to 65.2 ps ahead at SS, 16.3 to 50.6 at TT, 13.1 to 42.3 at FF; 22.0 to 23.6 ps at TT | met |
+| Release 1.0's targets (setup, clocks, slew, IR, routing, DRC, LVS, equivalence, coverage, mutants, own checks) | as release 1.0 | setup +11.6 ps, port skew 29.6 ps, clock slew 40.8 ps, IR 0.99%, all own checks pass | met |
+| Abstract pins and pin order equal to release 1.1's | byte-equal | byte-equal | met |
+| Views in `views/1.2` with `[[rebuilt]]` | committed and equal | committed from run Z | met (run AA) |
+| ECO stage routes only touched nets | one full detailed route a build | 300 nets (278 touched, 22 neighbours) in 20 min, one attempt | met |
+| Release run | whole `make signoff SIGNOFF_FLAGS=--release` | run AA: `SIGNOFF PASS`, 31 passed | met |
 
-Run W's worst hold at SS is +3.2 ps (`scan_in[12]` to its chain's head), over sign-off's limit of 0 but under the 5 ps that the flow keeps. Its clock slew at the input of one gate buffer reached 61.8 ps at TT, a tree pin that sign-off's `clocks` check does not judge; commit `8e1c419` moves those buffers. Placed cells fell from 49,177 to 44,888 with the hold buffers. The tag registers' clocks (3.85 mW, the next part of the breakdown) were not gated.
+Known weaknesses of release 1.2, found in run Z: the register file gates' clock inputs reach 101.2 ps of slew at TT at the far end of their buffer's wire (28 of 48 over 60 ps), which no sign-off check judges and timing includes; two outputs reach 332.9 ps (`dma_out_data[117]`) and 310.6 ps (`dma_out_data[254]`) in the slow model at 10 fF, against release 1.1's worst of 275.3 ps; the registers are clocked about 4 ps later than with the gates tapped lower; and the tag registers' clocks (3.85 mW, the next part of the breakdown) are not gated. Runs W and X, the development runs before it, are recorded in the same file: run W's pins were not release 1.1's, and run X clocked one register file 5.8 ps after its registers at SS.
 
-The current release is **release 1.1**, and it is **signed off**, as release 1.0 is. Release 1.1 adds the read-only register `SCAN_PROGRESS` by a functional ECO on release 1.0's layout (`doc/release_1_1.rst`). Its release run, run V, is a whole `make signoff SIGNOFF_FLAGS=--release` from a fresh clone of commit `4c9d61d` with `build/` linked to an empty folder, an empty `HOME`, at 8 threads. It rebuilt release 1.0 exactly (final netlist byte-equal to run T's), applied the ECO exactly as in run U, and ended `SIGNOFF PASS sra_stage: 30 passed` and `SIGNOFF PASS sra_stage_eco1: 32 passed` with the release bars, with every own check passing on both final netlists and every built view byte-equal to `views/` and `views/1.1/` (`runs/release_1_1.rst`). Commit `0cc3297`, after the release commit, changes only the bench and the interface specification's Resets text; its `make test` passed, but no sign-off of the layout ran on it.
+Release 1.1 is **signed off**, as release 1.0 is. Release 1.1 adds the read-only register `SCAN_PROGRESS` by a functional ECO on release 1.0's layout (`doc/release_1_1.rst`). Its release run, run V, is a whole `make signoff SIGNOFF_FLAGS=--release` from a fresh clone of commit `4c9d61d` with `build/` linked to an empty folder, an empty `HOME`, at 8 threads. It rebuilt release 1.0 exactly (final netlist byte-equal to run T's), applied the ECO exactly as in run U, and ended `SIGNOFF PASS sra_stage: 30 passed` and `SIGNOFF PASS sra_stage_eco1: 32 passed` with the release bars, with every own check passing on both final netlists and every built view byte-equal to `views/` and `views/1.1/` (`runs/release_1_1.rst`). Commit `0cc3297`, after the release commit, changes only the bench and the interface specification's Resets text; its `make test` passed, but no sign-off of the layout ran on it.
 
 **Release 1.0.** Run T, the release run, is a whole `make signoff SIGNOFF_FLAGS=--release` from a fresh clone of commit `cac661d` with `build/` linked to an empty folder, at 8 threads. Before its sign-off step, commit `3a09e92` (run R's recorded figures in `runs/signoff.csv`, no build input) was pulled into its checkout. It ended `SIGNOFF PASS` with the release bars (30 passed, among them `rebuilt`; frozen, antenna, levels and faults not applicable), and every own check passed (`runs/release.rst`). Its views in `views/` were re-issued at commit `8624791` with early output arcs in the timing models, written from run T's database with the layout unchanged: abstract and pin order byte-equal, model check within 0.45 ps (late) and 0.35 ps (early) of flat timing (`doc/release.rst`).
 
@@ -79,9 +81,9 @@ Timing that involves the register files rests on their typical-only view with a 
 
 **RTL freeze.** The RTL is frozen at commit `124e341` (the registered tag reset, the last change that the sign-off runs called for). `flow/scripts/outline.tcl` (`make outline`) on the frozen netlist gives 5,590 um2 of cells with scan flops and 5,618 um2 of macros, so 50% starting utilization at 1.3:1 is the core above, now a die-area goal of the locked limits. A later RTL change needs a reason from a report, a review or a failing test.
 
-Closed: the specification, the Murphi models (`make model`), the reference model and latency match on RTL and final netlist, the testbench (twelve runs, every mutant caught), RTL freeze, sign-off of the design (setup, hold with 5 ps kept in `func` and `shift`, slew, clocks, IR drop, routing, DRC and LVS), the hand-off views with their `[[rebuilt]]` entries and the model and abstract checks, a flow that repeats exactly at 8 threads (runs R, S, T and V), release 1.0 (`doc/release.rst`), early output arcs in the timing models (release 1.0's views re-issued), and release 1.1 (`doc/release_1_1.rst`): its specification, review, patches, bench, ECO and sign-off configuration, signed off on run U and released by run V, the release run of both releases.
+Closed: the specification, the Murphi models (`make model`), the reference model and latency match on RTL and final netlist, the testbench (twelve runs, every mutant caught), RTL freeze, sign-off of the design (setup, hold with 5 ps kept in `func` and `shift`, slew, clocks, IR drop, routing, DRC and LVS), the hand-off views with their `[[rebuilt]]` entries and the model and abstract checks, a flow that repeats exactly at 8 threads (runs R, S, T and V), release 1.0 (`doc/release.rst`), early output arcs in the timing models (release 1.0's views re-issued), and release 1.1 (`doc/release_1_1.rst`): its specification, review, patches, bench, ECO and sign-off configuration, signed off on run U and released by run V, the release run of both releases. Release 1.2 (`doc/release_1_2.rst`): its power breakdown and goal, specification and review of the gated register file clocks, RTL, the planned register file clock arrival, the touched-only ECO stage, views in `views/1.2`, and its release run, run AA, at `SIGNOFF PASS`.
 
-Open: nothing is on the pending list, and no target is unmet. The weaknesses below are known and left as they are.
+Open: nothing is on the pending list, and no target is unmet. Of release 1.2's job, the clock gating of the tag registers (3.85 mW at their clock pins, the next part of the breakdown) was not built. The weaknesses below are known and left as they are.
 
 Known weaknesses:
 
@@ -92,12 +94,12 @@ Known weaknesses:
 - The 768 copy-B valid tags (`valid_b`) cannot be observed at any port when they are set too often. The live select moves to copy B only with a write to copy B, which sets its tag at the same edge, so copy B is always written before it is first read. A mutant that only sets these tags more often (held at one, or without reset) is therefore equivalent, and the tags could be removed in a later revision. A mutant that withholds a set is observable, and the last case of the `flip_edge` run catches it (`tb/README.rst`).
 - The bench accepts either outcome in the few windows that the interface leaves open (`tb/README.rst`).
 - The scan shift and reset checks run without delays, so hold on shift paths rests on static timing in `shift` mode.
-- The ECO stage routes every signal net again when it sizes (the router takes up every net on a routed database), which moves setup and slew: in run R from +2.8 ps after sizing to -21.6 ps after the new route, mended by threshold swaps to +8.0 ps. It therefore sizes to a slew margin and swaps thresholds only after that route. Slew at a pin that a port drives is reported, not repaired.
+- In releases 1.0 and 1.1 the ECO stage routed every signal net again when it sized (the router takes up every net on a routed database; release 1.2's stage routes only the touched nets and the neighbours that the router moves), which moved setup and slew: in run R from +2.8 ps after sizing to -21.6 ps after the new route, mended by threshold swaps to +8.0 ps. It therefore sizes to a slew margin and swaps thresholds only after that route. Slew at a pin that a port drives is reported, not repaired.
 - The first detailed route leaves 40 slew misses on the pass-through west stage and its outputs in run R (the routed nets come out longer than the global route's estimate), and each sizing ECO costs a whole detailed route.
-- Hold at FF has 5.5 ps, just over the flow's 5 ps floor.
+- Hold at FF had 5.5 ps in releases 1.0 and 1.1, just over the flow's 5 ps floor (release 1.2: 7.9 ps).
 - The router can leave a routing-rule marker that its own final count misses (run O); no check in the flow catches it before sign-off.
 - The floorplan check's branch for routed wires is shown failing on a placed database with a wire added on M8 (`tests/cases/floorplan_signal_m8.tcl`), not on a routed one.
-- Hold at the update inputs at FF has few ps: in run R +11.0 ps with the `BUFx4_ASAP7_75t_L` driver of the constraints and +4.9 ps with an ideal edge; run O's layout missed by 0.8 ps with the ideal edge (`doc/integration.rst`).
+- Hold at the update inputs at FF had few ps in release 1.0: in run R +11.0 ps with the `BUFx4_ASAP7_75t_L` driver of the constraints and +4.9 ps with an ideal edge; run O's layout missed by 0.8 ps with the ideal edge (`doc/integration.rst`).
 
 ## Tools
 
