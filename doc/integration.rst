@@ -9,9 +9,11 @@ pipeline, each passing the host-DMA completion bus from its west edge to its
 east edge. The behaviour at the ports is given in Stateful counter stage:
 interface, and the design in Stateful counter stage: specification.
 
-The figures quoted below are from run R, the layout of release 1.0, whose
-views are committed in ``views/``. Run O is an earlier layout of the same
-RTL. Take exact figures from the views themselves.
+The figures quoted below are from run Z, the layout of release 1.2, whose
+views are committed in ``views/1.2``, where no other run is named. Run R is
+the layout of release 1.0, whose views are in ``views/``, and run O an
+earlier layout of the same RTL. Take exact figures from the views
+themselves.
 
 Release 1.1
 -----------
@@ -64,7 +66,7 @@ Views
 
 ``make handoff`` writes every view from a final database into
 ``build/handoff``, and ``make views`` copies the three that are neither
-netlist, layout nor parasitics into ``views/`` after checking them. Each
+netlist, layout nor parasitics into ``views/1.2`` after checking them. Each
 copied file names its generator on its first line.
 
 .. list-table::
@@ -76,12 +78,12 @@ copied file names its generator on its first line.
    * - ``sra_stage.gds``
      - Layout, with fill
    * - ``sra_stage.lef``
-     - Abstract: signal pins, supply pins, obstructions (``views/``)
+     - Abstract: signal pins, supply pins, obstructions (``views/1.2``)
    * - ``sra_stage_slow.lib``, ``sra_stage_typical.lib``,
        ``sra_stage_fast.lib``
-     - Timing models at SS, TT and FF (``views/``)
+     - Timing models at SS, TT and FF (``views/1.2``)
    * - ``sra_stage_pins.csv``
-     - Side, layer and position of every pin and supply shape (``views/``)
+     - Side, layer and position of every pin and supply shape (``views/1.2``)
    * - ``sra_stage.v``
      - Final netlist, without taps and fill
    * - ``sra_stage_slow.spef``, ``sra_stage_typical.spef``,
@@ -120,19 +122,19 @@ your clock tree report.
      - Latency at FF
    * - ``clk_core``
      - 943 ps
-     - 12.0 fF
-     - 201 to 294 ps
-     - 153 to 228 ps
-     - 125 to 189 ps
+     - 13.2 fF
+     - 174.1 to 265.9 ps
+     - 133.3 to 207.2 ps
+     - 110.2 to 174.8 ps
    * - ``clk_cfg``
      - 1,886 ps
-     - 5.8 fF
-     - 103 to 121 ps
-     - 78 to 90 ps
-     - 64 to 73 ps
+     - 5.7 fF
+     - 88.9 to 119.5 ps
+     - 69.9 to 89.0 ps
+     - 59.6 to 71.7 ps
 
-The latency runs from the pin to the block's clock sinks, as run R's models
-give it. The trees of the two clocks are balanced apart, and the difference
+The latency runs from the pin to the block's clock sinks for a rising edge,
+as run Z's models give it. The trees of the two clocks are balanced apart, and the difference
 between their latencies is the block's own and part of its sign-off. In
 ``shift`` both clocks run at 10 ns.
 
@@ -153,8 +155,8 @@ receiver's own reset.
 
 ``rst_cfg_n`` reaches five outputs through logic alone: ``cfg_awready``,
 ``cfg_wready``, ``cfg_arready``, ``cfg_bvalid`` and ``cfg_rvalid`` are low
-while it is low. The models carry these paths as combinational arcs (155 to
-225 ps at SS with 10 fF, run R).
+while it is low. The models carry these paths as combinational arcs (212 to
+283 ps at SS with 10 fF).
 
 The pass-through registers have no reset and keep passing the neighboring
 stage's completions while the stage is in reset.
@@ -243,12 +245,12 @@ load are the specification's.
 The time left inside is the period less the budget and 30 ps of setup
 uncertainty. In ``shift`` every port has 4 ns of the 10 ns period.
 
-In run R the mean arrival of ``clk_core`` at its port registers was 264 ps
-at SS, 199 ps at TT and 163 ps at FF, and that of ``clk_cfg`` 125, 93 and
-74 ps. These include the delay of the ``BUFx4_ASAP7_75t_L`` that drives each
-clock pin in the block's constraints, about 24 ps on ``clk_core`` at SS. Your timing uses the models,
-whose arcs count from the clock pins, so you need these arrivals only to
-compare with the budgets.
+The mean arrival at the port registers includes the delay of the
+``BUFx4_ASAP7_75t_L`` that drives each clock pin in the block's constraints,
+about 24 ps on ``clk_core`` at SS, and lies within the latency range that the
+models give for the clock pin (see Clocks). Your timing uses the models, whose
+arcs count from the clock pins, so you need the mean arrival only to compare
+with the budgets.
 
 Pass-through
 ------------
@@ -288,7 +290,7 @@ hold check at your top level is more optimistic than flat timing of the
 block. Leave the mode unset. The early arcs came in with the views re-issued
 for release 1.0 (see the release notes), and the layout did not change.
 
-The figures below are the worst of each group in run R's models. Setup and
+The figures below are the worst of each group in run Z's models. Setup and
 hold count from the rising edge at the clock pin, and a negative setup means
 that the data may arrive after that edge. Clock-to-output is at 10 fF.
 
@@ -304,69 +306,69 @@ that the data may arrive after that edge. Clock-to-output is at 10 fF.
      - Hold FF
      - Output FF
    * - ``upd<p>_*``
-     - -75.4 ps
-     - 195.1 ps
+     - 16.7 ps
+     - 195.9 ps
      -
-     - -65.9 ps
-     - 121.5 ps
+     - -30.1 ps
+     - 118.1 ps
      -
    * - ``rsp<p>_*``
      -
      -
-     - 449.0 ps
+     - 437.4 ps
      -
      -
-     - 262.8 ps
+     - 256.5 ps
    * - ``dma_in_*``
-     - -22.2 ps
-     - 201.4 ps
+     - 55.3 ps
+     - 194.1 ps
      -
-     - -36.6 ps
-     - 124.5 ps
+     - 27.8 ps
+     - 121.3 ps
      -
    * - ``dma_out_*``
      -
      -
-     - 612.4 ps
+     - 580.0 ps
      -
      -
-     - 363.5 ps
+     - 346.3 ps
    * - ``snap_*``
-     - 168.1 ps
-     - 172.3 ps
-     - 479.6 ps
-     - 115.6 ps
-     - 114.4 ps
-     - 285.6 ps
+     - 177.2 ps
+     - 179.8 ps
+     - 469.5 ps
+     - 105.3 ps
+     - 119.2 ps
+     - 267.3 ps
    * - ``cfg_*``
-     - 397.1 ps
-     - 53.2 ps
-     - 311.7 ps
-     - 198.2 ps
-     - 39.8 ps
-     - 173.8 ps
+     - 455.2 ps
+     - 37.6 ps
+     - 378.1 ps
+     - 223.4 ps
+     - 32.7 ps
+     - 221.7 ps
    * - ``rst_core_n``, ``rst_cfg_n``
-     - 452.1 ps
-     - 169.4 ps
+     - 508.2 ps
+     - 155.7 ps
      -
-     - 235.6 ps
-     - 113.4 ps
+     - 263.9 ps
+     - 113.7 ps
      -
    * - ``scan_*``
-     - 247.0 ps
-     - 186.9 ps
-     - 536.4 ps
-     - 194.7 ps
-     - 114.2 ps
-     - 311.9 ps
+     - 254.5 ps
+     - 199.4 ps
+     - 496.4 ps
+     - 205.7 ps
+     - 121.4 ps
+     - 290.0 ps
 
 The models leave out the following, and you must cover each in your own
 timing:
 
 * The block's 5% derates. Your derates on the block's instance must stand in
-  for them. With those derates, flat timing of run R lies above its models by
+  for them. With those derates, flat timing of run R lay above its models by
   6 to 32 ps at SS and 4 to 20 ps at FF, depending on the group and the
-  check.
+  check. This was not measured on run Z.
 * Clock uncertainty. Apply your own, as for any cell.
 * The paths inside the block, in particular those between ``clk_core`` and
   ``clk_cfg``. The 25 ps limit between the two clock pins is therefore a rule
@@ -375,7 +377,8 @@ timing:
   without derates, so with the block's own 5% early derate the earliest
   output at sign-off came up to 29.7 ps (SS) and 17.3 ps (FF) before the
   early clock-to-output in run R's layout, and up to 9.8 ps and 5.3 ps before
-  an early combinational arc. Your early derate must cover that.
+  an early combinational arc. This was not measured on run Z. Your early
+  derate must cover that.
 * Slew at the inputs and the clock pins. Setup and hold are single values,
   found with an ideal edge at the pins.
 
@@ -385,14 +388,16 @@ block's constraints driving the pins, and +4.9 ps (``upd2_op[0]``) with an
 ideal edge at the clock and data pins, against the budget's minimum delay of
 0 ps (flat timing of the final database with the ``func`` constraints, with
 and without ``set_driving_cell``). In run O, an earlier layout, the ideal
-edge missed by 0.8 ps. The model's hold arc gives the requirement at the pin,
+edge missed by 0.8 ps. Neither figure was measured on run Z. The model's hold
+arc gives the requirement at the pin,
 so time hold at the update inputs with your real drivers.
 
 ``make model-check`` compares the slow and fast models with flat timing of
 the same database at SS and FF, port by port, and fails on any arc that
-differs by more than 1 ps or 1% of the flat figure. The flat timing reads the
-SPEF and the ``func`` constraints as sign-off does, with the input driver left
-out and the derates taken off, as they are in the models. The two then differ
+differs by more than 1 ps or 1% of the flat figure. It passed on run Z's
+layout. The flat timing reads the SPEF and the ``func`` constraints as
+sign-off does, with the input driver left out and the derates taken off, as
+they are in the models. The two then differ
 only by the interpolation of the load tables and by rounding, which stay well
 under 1 ps. The faults that the check is there to find move the arcs by 20 ps
 or more (the driver or the load counted into the arcs, or a fast model with
@@ -402,7 +407,7 @@ largest difference was 0.45 ps on a late arc (``dma_out_data[202]`` at SS)
 and 0.35 ps on an early one (``dma_out_data[78]`` at SS). ``scan_en`` is
 held low in ``func``, so its arcs are not compared. Propagate your clocks
 when you time the block: with an ideal clock, a clock-to-output lacks the
-block's clock latency (90 ps of ``clk_cfg`` at TT).
+block's clock latency (up to 89 ps of ``clk_cfg`` at TT).
 
 Power
 -----
@@ -417,10 +422,10 @@ abstract obstructs over the whole block.
 The specification allows a static IR drop of 2% of the supply inside the
 block, on ``VDD`` and on ``VSS``, measured from ideal supplies at the M9
 pins. Your grid must deliver the supply to those pins within the rest of the
-chip's budget. In run R the block drew 237.2 mW at TT under the bench's
-sustained workload and dropped 1.22% (8.5 mV) on ``VDD`` and 1.34% (9.4 mV)
-on ``VSS``. The register files' 200 mW of that comes only from their view,
-so both figures are estimates.
+chip's budget. In run Z the block drew 118.8 mW at TT under the bench's
+sustained workload and dropped 0.99% (6.96 mV) on its worse supply. The
+register files' 84 mW of that comes only from their view, so both figures
+are estimates.
 
 Register files
 --------------

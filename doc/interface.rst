@@ -176,7 +176,8 @@ A request in flight across the flip never reaches the frozen snapshot after
 the flip's drain. For a flip performed at edge *F*, ``STATUS.flip_draining``
 rises at edge *F* and falls at edge *F* + 6, and a ``FLIP`` that would be
 performed at edge *F* + 1 to *F* + 6 is refused. A scan started during the
-drain waits for its end.
+drain waits for its end, and issues its first read at edge *F* + 7 at the
+earliest.
 
 Scans and the snapshot stream
 -----------------------------
@@ -225,9 +226,10 @@ new index enters the stream register at that edge.
 * If the first beat of the last index has already been presented, the packet
   finishes normally with its real beats, and the abort is not recorded.
 * Otherwise, if a beat is presented, it stays until it is accepted. The next
-  beat is all zero with ``snap_tlast`` high, and closes the packet. If no beat
-  is presented but the packet is open, that closing beat is presented next.
-  ``ERRORS.aborted`` sets.
+  beat is all zero with ``snap_tlast`` high, is presented at the edge at
+  which the held beat is accepted, and closes the packet. If no beat is
+  presented but the packet is open, that closing beat is presented at the
+  edge at which the ``ABORT`` is performed. ``ERRORS.aborted`` sets.
 * If the scan has not yet presented any beat, nothing is sent and
   ``ERRORS.aborted`` sets.
 
@@ -257,7 +259,7 @@ Responses are OKAY (``2'b00``) or SLVERR (``2'b10``).
      - ``CTRL``
      - W
      - Bit 0 ``FLIP``, bit 1 ``SCAN``, bit 2 ``ABORT``. Other bits are
-       ignored. Reads as zero.
+       ignored. Reads as zero, with OKAY.
    * - 0x04
      - ``STATUS``
      - R
@@ -397,16 +399,24 @@ AXI4-Lite transfers
 
 The slave takes one write and one read at a time. It accepts the write
 address and the write data independently, in either order, and performs the
-write once it holds both. ``cfg_bvalid`` then rises and holds until
-``cfg_bready`` is high. ``cfg_rvalid`` holds until ``cfg_rready`` is high.
+write once it holds both. A write counts as written at the ``clk_cfg`` edge
+*W* at which the later of its address and data is accepted. ``cfg_bvalid``
+then rises and holds until ``cfg_bready`` is high. ``cfg_rvalid`` holds until
+``cfg_rready`` is high.
 
 * ``OP_SELECT`` is written at the ``clk_cfg`` edge at which ``cfg_bvalid``
   rises. A request sampled at that edge or later uses the new table, and one
   sampled earlier uses the old one.
 * ``CTRL`` commands and ``ERRORS`` clears are performed one ``clk_core`` cycle
-  before that edge, as described under epochs.
-* A read returns the register's contents at the ``clk_cfg`` edge at which the
-  read address is accepted. A read and a write may be accepted in the same
+  before that edge, as described under epochs. A ``CTRL`` or ``ERRORS`` write
+  that no core reset refuses (see Resets) is judged and performed at
+  ``clk_core`` edge *W* + 1, also when a configuration reset loses its
+  response.
+* A read returns the register's contents at the ``clk_cfg`` edge *E* at which
+  the read address is accepted. ``STATUS``, ``EPOCH`` and ``ERRORS`` read as
+  they stand after ``clk_core`` edge *E* - 1, so a read at the first edge of
+  a core reset still shows their values before it, apart from
+  ``core_in_reset``. A read and a write may be accepted in the same
   cycle. A read accepted at or after the edge at which a write's
   ``cfg_bvalid`` rises sees that write, and one accepted earlier does not.
 
@@ -455,11 +465,13 @@ as AXI4 requires of a slave in reset, from the moment it falls.
        ``SCAN_PROGRESS`` reads zero. A ``CTRL`` or
        ``ERRORS`` write gets SLVERR and does nothing, and so does one whose
        response comes in the first ``clk_core`` cycle after the reset.
-       ``ERRORS.refused`` does not set for these.
+       ``ERRORS.refused`` does not set for these. A write performed at the
+       edge before the reset's first edge keeps its response (OKAY, or
+       SLVERR if refused), and the reset then clears what it did.
      - No transfer is accepted. All ready and valid outputs are low.
-       ``OP_SELECT`` returns to 0xE4E4E4E4. A ``CTRL`` or ``ERRORS`` write
-       whose address and data were both accepted before the reset is still
-       performed, but its response is lost.
+       ``OP_SELECT`` returns to 0xE4E4E4E4. A ``CTRL``, ``ERRORS`` or
+       ``OP_SELECT`` write whose address and data were both accepted before
+       the reset is still performed, but its response is lost.
    * - ``ERRORS``
      - Cleared
      - No effect

@@ -375,7 +375,7 @@ pipe columns in pipe order from west to east under their north pins.
      - Size
      - Contents
    * - North band
-     - 21.6 um high
+     - 23.76 um high
      - Each pipe's R1, R5 and tag array with its lookup, under its pins
    * - Macro band
      - 88 um high
@@ -388,13 +388,13 @@ pipe columns in pipe order from west to east under their north pins.
      - 6 um wide
      - Pass-through stages 1 and 2, and the outer macros' halos
    * - Pipe columns
-     - 39.12 um wide
+     - 39.66 um wide
      - One pipe each
 
 In each pipe column, copy A stands on the west side mirrored (``MY``, pins
 facing east) and copy B on the east side unmirrored (``R0``, pins facing
 west), with bank 0 at the top, then banks 1 and 2. The channel between them,
-20.36 um wide, holds R2, R3, the forwarding, the function, R4, R5 and R6, and
+20.94 um wide, holds R2, R3, the forwarding, the function, R4, R5 and R6, and
 each register file's two clock gates, fixed in the rows beside its clock pins
 before placement. From release 1.2 the register files are clocked ahead of
 their registers, so their inputs need few hold buffers (see Register file

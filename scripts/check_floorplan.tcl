@@ -69,7 +69,7 @@ if {$utilization > 60.0} {
     fail [format "utilisation %.1f%% is over 60%%, which leaves too little room for the tree and repair" $utilization]
 }
 
-# Check the macros: count, orientation and the 2 by 2 block of each pipe
+# Check the macros: count, orientation and the 2 by 3 block of each pipe
 set bank_pattern {^pipes\[(\d+)\]\.banks\[(\d+)\]\.memory\.macro$}
 # Expect two copies of ceil(INDICES / 64) banks in each of the four pipes
 set indices [dict get $settings INDICES]

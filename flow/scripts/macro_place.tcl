@@ -2,10 +2,11 @@
 
 source [file join [file dirname [info script]] plan.tcl]
 
-# Place each bank in its pipe's 2 by 2 block
+# Place each bank in its pipe's 2 by 3 block
 # Copy A stands on the west side of the pipe column, mirrored so that its pins face the
-# channel; copy B stands on the east side unmirrored, and bank 0 is above bank 1. The RTL
-# numbers a pipe's banks copy A first, so memory b is bank b mod BANKS of copy b / BANKS.
+# channel; copy B stands on the east side unmirrored. Bank 0 is on top, then banks 1 and 2.
+# The RTL numbers a pipe's banks copy A first, so memory b is bank b mod BANKS of copy
+# b / BANKS.
 set bank_pattern {^pipes\[(\d+)\]\.banks\[(\d+)\]\.memory\.macro$}
 set block [ord::get_db_block]
 set placed 0
