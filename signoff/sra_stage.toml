@@ -51,6 +51,15 @@ fails = "bench"
 patch = "tests/cases/faults/progress_cleared_by_abort.patch"
 fails = "bench"
 
+# Hand-made faults that make register bits reach a read two clk_core cycles late
+[[fault]]
+patch = "tests/cases/faults/range_error_late.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/status_late.patch"
+fails = "bench"
+
 # Views that the top level takes, held equal to the ones that make handoff builds
 [[rebuilt]]
 committed = "views/1.2/sra_stage.lef"

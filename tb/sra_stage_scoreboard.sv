@@ -44,11 +44,7 @@ module sra_stage_scoreboard #(
   output logic         end_ready
 );
 
-  // Core events other than commands may reach a register read up to FUZZ cycles late, because the
-  // specification leaves that lag open. Command effects are strict from the edge at which the
-  // command's cfg_bvalid rises.
   localparam int HISTORY = 256;
-  localparam int FUZZ = 4;
   localparam int BEATS = 2 * INDICES;
   localparam int NEVER = -1000000;
   localparam logic [31:0] CONFIG_VALUE = {4'd0, 4'd4, 4'd6, 4'd4, 16'(INDICES)};
@@ -91,25 +87,20 @@ module sra_stage_scoreboard #(
   int opsel_count;
 
   // Register model
+  // range_event_edge is the edge at which a pipe's out-of-range bit last set, so that a clear at the
+  // same edge keeps it.
   bit core_seen;
   int core_first_edge;
   logic [31:0] epoch;
   logic [5:0] errors_value;
-  logic [5:0] errors_unknown;
-  int errors_unknown_since [6];
   int range_event_edge [4];
   bit scan_busy_value;
-  bit scan_busy_unknown;
   int drain_edge;
-  int uncertain_until;
-  int last_request_edge;
-  logic [31:0] strict_mask [3];
 
   // Scan progress model
   // Each pipe's count after an edge lies between a low bound, raised by the indices whose first beat was presented,
   // and a high bound, raised by the idle cycles of the scan and held within 4 of those indices. slots counts the
-  // idle cycles, so that a read that fixes the count can carry a new high bound forward. A SCAN or ABORT cut by
-  // rst_cfg_n leaves the high bound open until a read.
+  // idle cycles, so that a read that fixes the count can carry a new high bound forward.
   logic [3:0] request_at [HISTORY];
   int progress_low [4];
   int progress_high [4];
@@ -117,7 +108,6 @@ module sra_stage_scoreboard #(
   int progress_floor;
   bit progress_known;
   bit progress_reading;
-  bit progress_open;
   int progress_generation;
   int progress_scan_edge;
   int progress_abort_edge;
@@ -127,23 +117,16 @@ module sra_stage_scoreboard #(
   bit progress_known_at [HISTORY];
   int progress_generation_at [HISTORY];
 
-  // Register history by cycle
-  // Each cycle keeps the register values, the bits that may read either way and the bits changed by a
-  // command at the edge that began the cycle.
+  // Register values after each edge
   int history_cycle [HISTORY];
   logic [31:0] history_value [3][HISTORY];
-  logic [31:0] history_unknown [3][HISTORY];
-  logic [31:0] history_strict [3][HISTORY];
 
   // Stream model
-  // close_mode is 0 for real beats, 1 once only the all-zero closing beat may follow, and 2 where the
-  // specification allows either after an ABORT.
+  // closing is set once only the all-zero closing beat of an aborted packet may follow.
   bit stream_active;
   int beats_accepted;
-  int max_presented;
   bit packet_started;
-  int close_mode;
-  bit aborted_before;
+  bit closing;
   bit previous_held;
   logic [127:0] previous_data;
   bit previous_last;
@@ -164,13 +147,16 @@ module sra_stage_scoreboard #(
   int write_held_edge;
   bit write_response_risen;
   logic [1:0] write_expected;
-  bit write_either;
-  bit lost_command_pending;
-  int lost_command_edge;
-  logic [7:0] lost_address;
-  logic [31:0] lost_data;
-  logic [3:0] lost_strobe;
-  int lost_held_edge;
+
+  // CTRL or ERRORS write waiting for its edge W + 1
+  // It is kept apart from the channel state, because a configuration reset after W loses only the
+  // response.
+  bit core_write_pending;
+  int core_write_edge;
+  logic [7:0] core_write_address;
+  logic [31:0] core_write_data;
+  logic [3:0] core_write_strobe;
+  logic [1:0] core_write_response;
 
   // AXI4-Lite read state
   bit read_outstanding;
@@ -234,17 +220,19 @@ module sra_stage_scoreboard #(
     return 0;
   endfunction
 
-  // Drain state of a cycle: 0, 1, or 2 for either
-  function automatic int drain_state(input int x);
-    int distance;
-    distance = x - drain_edge;
-    if (distance >= 0 && distance <= 5) begin
-      return 1;
-    end
-    if (distance == 6) begin
-      return 2;
-    end
-    return 0;
+  // Tell whether a flip drains after edge x
+  function automatic bit draining_after(input int x);
+    return x - drain_edge >= 0 && x - drain_edge <= 5;
+  endfunction
+
+  // Tell whether a write crosses to the core
+  function automatic bit crossing_write(input logic [7:0] address, input logic [31:0] data,
+                                        input logic [3:0] strobe);
+    case (int'(address[7:2]))
+      0: return strobe[0] && data[2:0] != 0;
+      4: return strobe[0] && data[5:0] != 0;
+      default: return 0;
+    endcase
   endfunction
 
   // Expected beat of the open packet
@@ -289,13 +277,9 @@ module sra_stage_scoreboard #(
     progress_floor = 0;
     progress_known = 0;
     progress_reading = 0;
-    progress_open = 0;
     progress_generation = 0;
     progress_scan_edge = NEVER;
     progress_abort_edge = NEVER;
-    for (int b = 0; b < 6; b++) begin
-      errors_unknown_since[b] = NEVER;
-    end
     previous_valid = '0;
     previous_index = '0;
     previous_op = '0;
@@ -306,21 +290,12 @@ module sra_stage_scoreboard #(
     core_first_edge = NEVER;
     epoch = '0;
     errors_value = '0;
-    errors_unknown = '0;
     scan_busy_value = 0;
-    scan_busy_unknown = 0;
     drain_edge = NEVER;
-    uncertain_until = NEVER;
-    last_request_edge = NEVER;
-    for (int r = 0; r < 3; r++) begin
-      strict_mask[r] = '0;
-    end
     stream_active = 0;
     beats_accepted = 0;
-    max_presented = -1;
     packet_started = 0;
-    close_mode = 0;
-    aborted_before = 0;
+    closing = 0;
     previous_held = 0;
     previous_data = '0;
     previous_last = 0;
@@ -338,13 +313,12 @@ module sra_stage_scoreboard #(
     write_held_edge = NEVER;
     write_response_risen = 0;
     write_expected = OKAY;
-    write_either = 0;
-    lost_command_pending = 0;
-    lost_command_edge = NEVER;
-    lost_address = '0;
-    lost_data = '0;
-    lost_strobe = '0;
-    lost_held_edge = NEVER;
+    core_write_pending = 0;
+    core_write_edge = NEVER;
+    core_write_address = '0;
+    core_write_data = '0;
+    core_write_strobe = '0;
+    core_write_response = OKAY;
     read_outstanding = 0;
     read_address = '0;
     read_accept_edge = NEVER;
@@ -360,119 +334,54 @@ module sra_stage_scoreboard #(
     end_ready = 0;
   end
 
-  // Set an ERRORS bit
-  task automatic set_error(input int bit_number, input bit strict);
-    errors_value[bit_number] = 1;
-    errors_unknown[bit_number] = 0;
-    if (strict) begin
-      strict_mask[ERRORS][bit_number] = 1;
-    end
-  endtask
-
-  // Perform a command or clear at edge F
+  // Perform a CTRL or ERRORS write held at clk_cfg edge W
+  // The write is judged on the state after edge W and performed at edge W + 1. A core reset at edge W - 1, W or
+  // W + 1 refuses it, the first two because the core still counts as down at W.
   task automatic perform_core_write(input logic [7:0] address, input logic [31:0] data,
-                                    input logic [3:0] strobe, input int held_edge, input int flip_edge,
-                                    input bit response_known, input logic [1:0] response_seen,
-                                    output logic [1:0] expected, output bit either);
-    int offset;
-    bit reset_window;
-    int refusal;
+                                    input logic [3:0] strobe, input int held_edge, output logic [1:0] response);
+    int edge_number;
     bit do_flip;
     bit do_scan;
     bit do_abort;
-    int busy;
-    int drain;
+    bit busy;
     bit open;
 
-    offset = int'(address[7:2]);
-    either = 0;
-    expected = OKAY;
-    if (held_edge <= flip_edge) begin
-      reset_window = core_reset_between(held_edge, flip_edge);
-    end else begin
-      reset_window = core_reset_between(flip_edge, flip_edge + 1);
+    edge_number = held_edge + 1;
+    response = OKAY;
+    if (!crossing_write(address, data, strobe)) begin
+      response = core_reset_between(held_edge - 1, held_edge) ? SLVERR : OKAY;
+      return;
     end
-
-    // Judge a write with byte 0 off
-    if (!strobe[0]) begin
-      expected = OKAY;
-      either = reset_window || core_reset_at[(flip_edge + 1) % HISTORY];
+    if (core_reset_between(held_edge - 1, held_edge + 1)) begin
+      response = SLVERR;
       return;
     end
 
-    // Refuse anything that meets a core reset
-    if (reset_window) begin
-      expected = SLVERR;
-      return;
-    end
-
-    // Allow either response when the reset starts at the response edge
-    if (core_reset_at[(flip_edge + 1) % HISTORY]) begin
-      either = 1;
-    end
-
-    // Clear ERRORS bits
-    if (offset == 4) begin
+    // Clear ERRORS bits, keeping an out-of-range bit set at the same edge
+    if (int'(address[7:2]) == 4) begin
       for (int b = 0; b < 6; b++) begin
-        if (data[b]) begin
-          strict_mask[ERRORS][b] = 1;
-          errors_unknown[b] = 0;
+        if (data[b] && !(b < 4 && range_event_edge[b] == edge_number)) begin
           errors_value[b] = 0;
-          if (b < 4 && range_event_edge[b] >= flip_edge - 3 && range_event_edge[b] < flip_edge) begin
-            errors_unknown[b] = 1;
-            errors_unknown_since[b] = flip_edge;
-          end
         end
       end
       return;
     end
 
-    // Judge the commands on the state before the edge
+    // Judge the commands on the state after edge W
     do_flip = data[0];
     do_scan = data[1];
     do_abort = data[2];
-    if (!(do_flip || do_scan || do_abort)) begin
-      return;
-    end
-    busy = scan_busy_unknown ? 2 : int'(scan_busy_value);
-    drain = drain_state(flip_edge - 1);
-    open = open_in_cycle[(flip_edge - 1) % HISTORY];
-    refusal = 0;
-    if (do_flip && (busy == 1 || drain == 1)) begin
-      refusal = 1;
-    end
-    if (do_scan && (busy == 1 || open)) begin
-      refusal = 1;
-    end
-    if (refusal == 0) begin
-      if (do_flip && (busy == 2 || drain == 2)) begin
-        refusal = 2;
-      end
-      if (do_scan && busy == 2) begin
-        refusal = 2;
-      end
-    end
-
-    // Take the outcome from the response where the state allows either
-    if (refusal == 2) begin
-      if (!response_known) begin
-        fail("scoreboard: a command with an open outcome has no response to resolve it");
-      end
-      refusal = (response_seen == SLVERR) ? 1 : 0;
-      if (refusal == 0 && busy == 2) begin
-        scan_busy_value = 0;
-        scan_busy_unknown = 0;
-      end
-    end
-    if (refusal == 1) begin
-      expected = SLVERR;
-      set_error(4, 1);
+    busy = scan_busy_value;
+    open = open_in_cycle[held_edge % HISTORY];
+    if ((do_flip && (busy || draining_after(held_edge))) || (do_scan && (busy || open))) begin
+      response = SLVERR;
+      errors_value[4] = 1;
       return;
     end
 
     // Perform ABORT, FLIP and SCAN in order
     if (do_abort) begin
-      perform_abort(flip_edge);
+      perform_abort(edge_number);
     end
 
     // Freeze the snapshot
@@ -483,9 +392,7 @@ module sra_stage_scoreboard #(
         end
       end
       epoch = epoch + 1;
-      strict_mask[EPOCH] = '1;
-      drain_edge = flip_edge;
-      strict_mask[STATUS][1] = 1;
+      drain_edge = edge_number;
     end
 
     // Open the packet
@@ -497,62 +404,54 @@ module sra_stage_scoreboard #(
       end
       stream_active = 1;
       beats_accepted = 0;
-      max_presented = -1;
       packet_started = 0;
-      close_mode = 0;
+      closing = 0;
       previous_held = 0;
       scan_busy_value = 1;
-      scan_busy_unknown = 0;
-      strict_mask[STATUS][0] = 1;
-      progress_scan_edge = flip_edge;
+      progress_scan_edge = edge_number;
     end
   endtask
 
   // Stop a scan
+  // A busy scan has not yet presented the first beat of its last index. An open packet then ends with the
+  // closing beat, and a scan that presented nothing sends nothing.
   task automatic perform_abort(input int abort_edge);
-    bit running;
-    running = scan_busy_value || scan_busy_unknown;
     progress_abort_edge = abort_edge;
-
-    // Close or drop the packet unless its last index was presented
-    if (stream_active && close_mode == 0 && max_presented < BEATS - 2) begin
-      if (packet_started) begin
-        if (scan_busy_value && !scan_busy_unknown) begin
-          close_mode = 1;
-          set_error(5, 1);
-        end else begin
-          close_mode = 2;
-          aborted_before = errors_value[5];
-          errors_unknown[5] = 1;
-          errors_unknown_since[5] = abort_edge;
-          strict_mask[ERRORS][5] = 1;
-        end
-      end else if (running) begin
+    if (scan_busy_value) begin
+      if (open_in_cycle[(abort_edge - 1) % HISTORY]) begin
+        closing = 1;
+      end else begin
         stream_active = 0;
-        set_error(5, 1);
       end
+      errors_value[5] = 1;
     end
-
-    // Clear scan busy at once
     scan_busy_value = 0;
-    scan_busy_unknown = 0;
-    strict_mask[STATUS][0] = 1;
   endtask
 
   // Judge a write when its response rises at edge B
   task automatic judge_write(input int response_edge, input logic [1:0] response_seen);
     int offset;
+    bit crossing;
     offset = int'(write_address[7:2]);
     if (trace) begin
-      $display("trace %0d: write 0x%08h strobe %04b to 0x%02h held at %0d, response %0d at %0d (busy %0d/%0d, drain %0d, open %0d)",
+      $display("trace %0d: write 0x%08h strobe %04b to 0x%02h held at %0d, response %0d at %0d (busy %0d, open %0d)",
                cycle, write_data, write_strobe, write_address, write_held_edge, response_seen, response_edge,
-               scan_busy_value, scan_busy_unknown, drain_state(response_edge - 2), open_in_cycle[(response_edge - 2) % HISTORY]);
+               scan_busy_value, open_in_cycle[write_held_edge % HISTORY]);
     end
-    write_either = 0;
     case (offset)
       0, 4: begin
-        perform_core_write(write_address, write_data, write_strobe, write_held_edge, response_edge - 1, 1,
-                           response_seen, write_expected, write_either);
+        crossing = crossing_write(write_address, write_data, write_strobe);
+        if (core_reset_between(write_held_edge - 1, crossing ? write_held_edge + 1 : write_held_edge)) begin
+          write_expected = SLVERR;
+        end else if (crossing) begin
+          if (response_edge != write_held_edge + 2) begin
+            fail($sformatf("write to offset 0x%02h held at edge %0d: cfg_bvalid rose at %0d, expected %0d",
+                           write_address, write_held_edge, response_edge, write_held_edge + 2));
+          end
+          write_expected = core_write_response;
+        end else begin
+          write_expected = OKAY;
+        end
       end
       2: begin
         logic [31:0] value;
@@ -571,40 +470,11 @@ module sra_stage_scoreboard #(
     endcase
   endtask
 
-  // Allowed values of a register bit in a read window
-  task automatic allowed_bits(input int register, input int accept_edge, output logic [31:0] allow_zero,
-                              output logic [31:0] allow_one);
-    int low;
-    int x;
-    allow_zero = '0;
-    allow_one = '0;
-    for (int b = 0; b < 32; b++) begin
-      low = accept_edge - 1 - FUZZ;
-      for (x = accept_edge - 1; x > accept_edge - 1 - FUZZ; x--) begin
-        if (history_cycle[x % HISTORY] == x && history_strict[register][x % HISTORY][b]) begin
-          low = x;
-          break;
-        end
-      end
-      for (x = low; x <= accept_edge - 1; x++) begin
-        if (x < 0 || history_cycle[x % HISTORY] != x || history_unknown[register][x % HISTORY][b]) begin
-          allow_zero[b] = 1;
-          allow_one[b] = 1;
-        end else if (history_value[register][x % HISTORY][b]) begin
-          allow_one[b] = 1;
-        end else begin
-          allow_zero[b] = 1;
-        end
-      end
-    end
-  endtask
-
   // Check the data of a read
   task automatic check_read(input logic [7:0] address, input int accept_edge, input logic [31:0] data,
                             input logic [1:0] response);
     int offset;
-    logic [31:0] allow_zero;
-    logic [31:0] allow_one;
+    int x;
     logic [31:0] expected;
     offset = int'(address[7:2]);
     if (trace) begin
@@ -639,37 +509,20 @@ module sra_stage_scoreboard #(
       return;
     end
 
-    // Compare core registers against their window
-    allowed_bits(offset == 1 ? STATUS : (offset == 3 ? EPOCH : ERRORS), accept_edge, allow_zero, allow_one);
+    // Compare core registers with their values after edge E - 1
+    // STATUS.core_in_reset alone follows rst_core_n at edge E itself. Nothing is judged before the first
+    // core reset has acted.
+    x = accept_edge - 1;
+    if (!core_seen || x < core_first_edge || history_cycle[x % HISTORY] != x) begin
+      return;
+    end
+    expected = history_value[offset == 1 ? STATUS : (offset == 3 ? EPOCH : ERRORS)][x % HISTORY];
     if (offset == 1) begin
-      allow_one[31:4] = '0;
-      if (core_reset_at[accept_edge % HISTORY]) begin
-        allow_one[2] = 1;
-      end else begin
-        allow_zero[2] = 1;
-      end
+      expected[2] = core_reset_at[accept_edge % HISTORY] || core_reset_at[x % HISTORY];
     end
-    if (offset == 4) begin
-      allow_one[31:6] = '0;
-    end
-    for (int b = 0; b < 32; b++) begin
-      if ((data[b] && !allow_one[b]) || (!data[b] && !allow_zero[b])) begin
-        fail($sformatf("read of offset 0x%02h accepted at %0d: 0x%08h, bit %0d not allowed (may be one 0x%08h, zero 0x%08h)",
-                       address, accept_edge, data, b, allow_one, allow_zero));
-      end
-    end
-
-    // Resolve open ERRORS bits from what was read
-    if (offset == 4) begin
-      for (int b = 0; b < 6; b++) begin
-        if (errors_unknown[b] && accept_edge > errors_unknown_since[b] + 2 * FUZZ) begin
-          errors_unknown[b] = 0;
-          errors_value[b] = data[b];
-        end else if (errors_unknown[b] && data[b]) begin
-          errors_unknown[b] = 0;
-          errors_value[b] = 1;
-        end
-      end
+    if (data != expected) begin
+      fail($sformatf("read of offset 0x%02h accepted at %0d: 0x%08h, expected 0x%08h", address, accept_edge, data,
+                     expected));
     end
   endtask
 
@@ -691,7 +544,6 @@ module sra_stage_scoreboard #(
       progress_floor = 0;
       progress_known = 1;
       progress_reading = 0;
-      progress_open = 0;
       progress_generation++;
       return;
     end
@@ -722,11 +574,6 @@ module sra_stage_scoreboard #(
       progress_reading = 1;
       progress_generation++;
     end
-    if (progress_open) begin
-      for (int p = 0; p < 4; p++) begin
-        progress_high[p] = INDICES;
-      end
-    end
   endtask
 
   // Raise the low bounds for a presented beat
@@ -739,7 +586,7 @@ module sra_stage_scoreboard #(
       if (progress_low[p] < progress_floor) begin
         progress_low[p] = progress_floor;
       end
-      if (progress_high[p] < progress_low[p] && !progress_open) begin
+      if (progress_high[p] < progress_low[p]) begin
         fail($sformatf("snapshot beat %0d presented after %0d idle cycles of pipe %0d in the scan", beat,
                        progress_high[p], p));
       end
@@ -766,7 +613,7 @@ module sra_stage_scoreboard #(
     // Skip a read whose cycle is not modelled
     x = accept_edge - 1;
     slot = x % HISTORY;
-    if (history_cycle[slot] != x || !progress_known_at[slot] || x <= uncertain_until) begin
+    if (history_cycle[slot] != x || !progress_known_at[slot]) begin
       return;
     end
 
@@ -798,10 +645,11 @@ module sra_stage_scoreboard #(
         progress_high[p] = (high < INDICES) ? high : INDICES;
       end
     end
-    progress_open = 0;
   endtask
 
   // Process the stream at edge e (cycle e - 1 and the handshake at e)
+  // Beat 2 x INDICES - 2 is the first beat of the last index. The edge that first presents it is the edge at
+  // which the index entered the stream register, so scan busy falls there.
   task automatic process_stream(input int e, input logic tvalid, input logic [127:0] tdata, input logic tlast,
                                 input logic tready);
     int x;
@@ -823,18 +671,7 @@ module sra_stage_scoreboard #(
     // Judge a new beat
     if (tvalid && !previous_held) begin
       beat = beats_accepted;
-      if (close_mode == 2) begin
-        if (tdata == '0 && tlast) begin
-          close_mode = 1;
-          errors_unknown[5] = 0;
-          errors_value[5] = 1;
-        end else begin
-          close_mode = 0;
-          errors_unknown[5] = 0;
-          errors_value[5] = aborted_before;
-        end
-      end
-      if (close_mode == 1) begin
+      if (closing) begin
         if (tdata != '0 || !tlast) begin
           fail($sformatf("aborted packet: beat %0d is 0x%032h tlast %0d, expected the all-zero closing beat",
                          beat, tdata, tlast));
@@ -844,18 +681,9 @@ module sra_stage_scoreboard #(
           fail($sformatf("snapshot beat %0d (index %0d): 0x%032h tlast %0d, expected 0x%032h tlast %0d", beat,
                          beat / 2, tdata, tlast, beat_data(beat), beat == BEATS - 1));
         end
-        if (beat > max_presented) begin
-          max_presented = beat;
-        end
         progress_beat(beat);
-        // Let scan busy read either way near the end, because the last index may already sit in a FIFO of
-        // four entries or in the packer while an earlier index is presented.
-        if (beat >= 2 * (INDICES - 7) && scan_busy_value) begin
-          scan_busy_unknown = 1;
-        end
-        if (beat >= BEATS - 2) begin
+        if (beat == BEATS - 2) begin
           scan_busy_value = 0;
-          scan_busy_unknown = 0;
         end
       end else begin
         fail($sformatf("snapshot beat 0x%032h presented with no scan or open packet", tdata));
@@ -869,11 +697,10 @@ module sra_stage_scoreboard #(
     // Drop everything at a core reset
     if (core_reset_at[e % HISTORY]) begin
       stream_active = 0;
-      close_mode = 0;
+      closing = 0;
       packet_started = 0;
       previous_held = 0;
       beats_accepted = 0;
-      max_presented = -1;
       return;
     end
 
@@ -883,10 +710,9 @@ module sra_stage_scoreboard #(
       previous_held = 0;
       if (tlast) begin
         stream_active = 0;
-        close_mode = 0;
+        closing = 0;
         packet_started = 0;
         beats_accepted = 0;
-        max_presented = -1;
       end else begin
         beats_accepted++;
       end
@@ -899,30 +725,17 @@ module sra_stage_scoreboard #(
     end
   endtask
 
-  // Store the register state of cycle x
+  // Store the register state after edge x
   task automatic finalize_history(input int x);
     int slot;
-    int drain;
     slot = x % HISTORY;
     history_cycle[slot] = x;
-    drain = drain_state(x);
-    history_value[STATUS][slot] = {28'd0, open_in_cycle[slot], core_reset_at[slot], drain == 1, scan_busy_value};
-    history_unknown[STATUS][slot] = {30'd0, drain == 2, scan_busy_unknown};
+    history_value[STATUS][slot] = {28'd0, open_in_cycle[slot], core_reset_at[slot], draining_after(x),
+                                   scan_busy_value};
     history_value[EPOCH][slot] = epoch;
-    history_unknown[EPOCH][slot] = '0;
     history_value[ERRORS][slot] = {26'd0, errors_value};
-    history_unknown[ERRORS][slot] = {26'd0, errors_unknown};
-    if (!core_seen || x < core_first_edge || x <= uncertain_until) begin
-      for (int r = 0; r < 3; r++) begin
-        history_unknown[r][slot] = '1;
-      end
-    end
-    for (int r = 0; r < 3; r++) begin
-      history_strict[r][slot] = strict_mask[r];
-      strict_mask[r] = '0;
-    end
     for (int p = 0; p < 4; p++) begin
-      if (progress_reading && !progress_open && progress_high[p] > progress_floor + 4) begin
+      if (progress_reading && progress_high[p] > progress_floor + 4) begin
         progress_high[p] = progress_floor + 4;
       end
       progress_low_at[p][slot] = progress_low[p];
@@ -937,9 +750,7 @@ module sra_stage_scoreboard #(
   task automatic reset_registers();
     epoch = '0;
     errors_value = '0;
-    errors_unknown = '0;
     scan_busy_value = 0;
-    scan_busy_unknown = 0;
     drain_edge = NEVER;
     for (int p = 0; p < 4; p++) begin
       range_event_edge[p] = NEVER;
@@ -990,6 +801,13 @@ module sra_stage_scoreboard #(
       end
     end
 
+    // Perform a CTRL or ERRORS write held at edge t - 3
+    if (core_write_pending && t == core_write_edge + 3) begin
+      perform_core_write(core_write_address, core_write_data, core_write_strobe, core_write_edge,
+                         core_write_response);
+      core_write_pending = 0;
+    end
+
     // Detect a rising write response (edge B = t - 1)
     if (cfg_seen && !cfg_reset_active && cfg_bvalid && !write_response_risen) begin
       if (!(write_address_held && write_data_held)) begin
@@ -1001,7 +819,7 @@ module sra_stage_scoreboard #(
       write_response_risen = 1;
       judge_write(t - 1, cfg_bresp);
     end
-    if (cfg_seen && !cfg_reset_active && cfg_bvalid && !write_either && cfg_bresp != write_expected) begin
+    if (cfg_seen && !cfg_reset_active && cfg_bvalid && cfg_bresp != write_expected) begin
       fail($sformatf("write of 0x%08h (strobe %04b) to offset 0x%02h: response %0d, expected %0d", write_data,
                      write_strobe, write_address, cfg_bresp, write_expected));
     end
@@ -1021,27 +839,6 @@ module sra_stage_scoreboard #(
     r_handshake = 0;
     if (cfg_edge) begin
       if (!rst_cfg_n) begin
-        if (write_address_held && write_data_held && !write_response_risen && write_address[7:2] inside {0, 4}
-            && write_strobe[0]) begin
-          lost_command_pending = 1;
-          lost_command_edge = t;
-          lost_address = write_address;
-          lost_data = write_data;
-          lost_strobe = write_strobe;
-          lost_held_edge = write_held_edge;
-          uncertain_until = t + 16;
-          if (write_address[7:2] == 0 && write_data[2:1] != 0) begin
-            progress_open = 1;
-          end
-          if (last_request_edge >= write_held_edge) begin
-            fail("bench: update sampled while a command cut by rst_cfg_n has an open edge");
-          end
-          for (int x = write_held_edge; x <= t - 2; x++) begin
-            for (int r = 0; r < 3; r++) begin
-              history_unknown[r][x % HISTORY] = '1;
-            end
-          end
-        end
         if (write_address_held && write_data_held && !write_response_risen && write_address[7:2] == 2) begin
           fail("bench: an OP_SELECT write cut by rst_cfg_n is not modelled");
         end
@@ -1102,6 +899,16 @@ module sra_stage_scoreboard #(
         end
         if (write_address_held && write_data_held && write_held_edge == NEVER) begin
           write_held_edge = t;
+          if (write_address[7:2] inside {0, 4}) begin
+            if (core_write_pending) begin
+              fail("scoreboard: a CTRL or ERRORS write held while another waits for its edge");
+            end
+            core_write_pending = 1;
+            core_write_edge = t;
+            core_write_address = write_address;
+            core_write_data = write_data;
+            core_write_strobe = write_strobe;
+          end
         end
         if (cfg_arvalid && cfg_arready) begin
           if (read_outstanding) begin
@@ -1119,28 +926,10 @@ module sra_stage_scoreboard #(
     previous_rdata = cfg_rdata;
     previous_rresp = cfg_rresp;
 
-    // Perform a command cut by rst_cfg_n, at the reset edge
-    if (lost_command_pending && t == lost_command_edge + 2) begin
-      logic [1:0] unused_response;
-      bit unused_either;
-      perform_core_write(lost_address, lost_data, lost_strobe, lost_held_edge, lost_command_edge, 0, OKAY,
-                         unused_response, unused_either);
-      lost_command_pending = 0;
-    end
-
     // Reset registers of cycle t - 2
     if (core_seen && t >= 2 && core_reset_at[(t - 2) % HISTORY]) begin
       reset_registers();
     end
-
-    // Apply range events of edge t - 2
-    for (int p = 0; p < 4; p++) begin
-      if (pending_range[p]) begin
-        set_error(p, 0);
-        range_event_edge[p] = t - 2;
-      end
-    end
-    pending_range = '0;
 
     // Advance scan progress over edge t - 2
     if (t >= 2) begin
@@ -1166,6 +955,15 @@ module sra_stage_scoreboard #(
       check_read(read_address, read_accept_edge, read_seen_data, read_seen_response);
       read_checked = 1;
     end
+
+    // Set out-of-range bits at edge t - 1 for requests sampled at edge t - 2
+    for (int p = 0; p < 4; p++) begin
+      if (pending_range[p]) begin
+        errors_value[p] = 1;
+        range_event_edge[p] = t - 1;
+      end
+    end
+    pending_range = '0;
 
     // Reset counters at edge t - 1
     if (core_seen && core_reset_at[(t - 1) % HISTORY]) begin
@@ -1202,10 +1000,6 @@ module sra_stage_scoreboard #(
             result = apply_function(code, counter[p][index], operand);
             counter[p][index] = result;
           end
-          if (lost_command_pending || t - 1 <= uncertain_until) begin
-            fail("bench: update sampled while a command cut by rst_cfg_n has an open edge");
-          end
-          last_request_edge = t - 1;
           expect_valid[p][(t + 5) % 8] = 1;
           expect_value[p][(t + 5) % 8] = result;
         end
@@ -1245,10 +1039,10 @@ module sra_stage_scoreboard #(
           end
         end
       end
-      if (write_address_held || write_data_held || read_outstanding || lost_command_pending) begin
+      if (write_address_held || write_data_held || read_outstanding || core_write_pending) begin
         fail("scoreboard: AXI4-Lite transfer outstanding at the end of the run");
       end
-      if (stream_active || close_mode != 0 || packet_started) begin
+      if (stream_active || closing || packet_started) begin
         fail("scoreboard: snapshot packet still expected at the end of the run");
       end
       end_ready = 1;

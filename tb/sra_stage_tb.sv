@@ -117,6 +117,9 @@ module sra_stage_tb;
   int packets_closed;
   int last_packet_beats;
   int tlast_edge;
+  int first_beat_edge;
+  int last_index_edge;
+  bit beat_waiting;
   int responses_seen;
   int response_history [HISTORY_CYCLES];
   int request_cycles [4][$];
@@ -421,6 +424,19 @@ module sra_stage_tb;
   // Observe the stream and the responses
   always @(posedge clk_core) begin : monitor
     int count;
+
+    // Note the edges that first present the first beat and the last index
+    if (rst_core_n && snap_tvalid && !beat_waiting) begin
+      if (beats_in_packet == 0) begin
+        first_beat_edge <= cycle - 1;
+      end
+      if (beats_in_packet == BEATS - 2) begin
+        last_index_edge <= cycle - 1;
+      end
+    end
+    beat_waiting <= rst_core_n && snap_tvalid && !snap_tready;
+
+    // Count accepted beats
     if (!rst_core_n) begin
       beats_in_packet <= 0;
     end else if (snap_tvalid && snap_tready) begin
@@ -794,6 +810,26 @@ module sra_stage_tb;
       both_resets_quiet(reset_edge);
     end
     wait_edges(4);
+  endtask
+
+  // Read a register with its address accepted at a given clk_cfg edge
+  task automatic read_at(input logic [7:0] address, input int accept_edge, output logic [31:0] data);
+    read_transfer(address, -1, accept_edge, data);
+    if (last_accept_edge != accept_edge) begin
+      fail($sformatf("bench: read of 0x%02h accepted at %0d, planned for %0d", address, last_accept_edge,
+                     accept_edge));
+    end
+  endtask
+
+  // Check one bit of a register read at a given clk_cfg edge
+  task automatic expect_bit_at(input logic [7:0] address, input int accept_edge, input int bit_number,
+                               input bit expected, input string label);
+    logic [31:0] data;
+    read_at(address, accept_edge, data);
+    if (data[bit_number] != expected) begin
+      fail($sformatf("register 0x%02h reads 0x%08h at edge %0d %s, expected bit %0d at %0d", address, data,
+                     accept_edge, label, bit_number, expected));
+    end
   endtask
 
   // Check a register value in the test itself
@@ -1391,20 +1427,31 @@ module sra_stage_tb;
   task automatic run_abort();
     logic [31:0] data;
     int packets;
+    int latency;
+    int start_edge;
 
     $display("abort: ABORT with snap_tready low, then FLIP and a full scan");
     start_run();
+    measure_write(CTRL, ABORT, latency);
     traffic_steady(60);
     range_percent = 0;
     wait_edges(200);
 
     // Stall the stream through a scan
+    // ERRORS is read at edge B of the ABORT, the first that shows its bit.
     ready_mode = READY_LOW;
     packets = packets_closed;
     command(FLIP | SCAN, OKAY);
     wait_edges(160);
     expect_register(STATUS, 32'h9, 32'h9);
-    command(ABORT, OKAY);
+    start_edge = cfg_edge_after(cycle + 6);
+    fork
+      write_transfer(CTRL, ABORT, 4'hF, 0, 0, -1, start_edge);
+      expect_bit_at(ERRORS, start_edge + latency, 5, 1, "at edge B of an ABORT");
+    join
+    if (last_response != 2'b00) begin
+      fail("ABORT of a stalled scan refused");
+    end
     expect_register(STATUS, 32'h8, 32'h9);
     expect_register(ERRORS, 32'h20, 32'h20);
     command(FLIP, OKAY);
@@ -1437,6 +1484,7 @@ module sra_stage_tb;
     end
 
     // Abort inside a packet with no beat presented
+    // STATUS is read at edge B of the ABORT, which shows scan_busy low and the packet still open.
     $display("abort: ABORT between beats");
     ready_mode = READY_HIGH;
     packets = packets_closed;
@@ -1447,7 +1495,18 @@ module sra_stage_tb;
       busy_percent[p] = 100;
     end
     wait_edges(120);
-    command(ABORT, OKAY);
+    expect_register(STATUS, 32'h9, 32'h9);
+    start_edge = cfg_edge_after(cycle + 6);
+    fork
+      write_transfer(CTRL, ABORT, 4'hF, 0, 0, -1, start_edge);
+      read_at(STATUS, start_edge + latency, data);
+    join
+    if (last_response != 2'b00) begin
+      fail("ABORT between beats refused");
+    end
+    if (data[3:0] != 4'h8) begin
+      fail($sformatf("STATUS reads 0x%02h at edge B of an ABORT between beats, expected 0x08", data));
+    end
     expect_register(ERRORS, 32'h20, 32'h20);
     wait_packets(packets + 1, 200);
     $display("abort: packet of %0d beats", last_packet_beats);
@@ -1480,11 +1539,19 @@ module sra_stage_tb;
     end
 
     // Abort before any beat
+    // ERRORS is read at edge B - 2 of the ABORT, the last that does not show its bit.
     $display("abort: ABORT before any beat is presented");
     ready_mode = READY_HIGH;
     packets = packets_closed;
     command(FLIP | SCAN, OKAY);
-    command(ABORT, OKAY);
+    start_edge = cfg_edge_after(cycle + 2);
+    fork
+      write_transfer(CTRL, ABORT, 4'hF, 0, 0, -1, start_edge);
+      expect_bit_at(ERRORS, start_edge + latency - 2, 5, 0, "at edge B - 2 of an ABORT");
+    join
+    if (last_response != 2'b00) begin
+      fail("ABORT before any beat refused");
+    end
     expect_register(ERRORS, 32'h20, 32'h20);
     wait_edges(300);
     if (packets_closed != packets || snap_tvalid) begin
@@ -1496,6 +1563,96 @@ module sra_stage_tb;
     scan_and_wait(SCAN, SCAN_TIMEOUT);
   endtask
 
+  // Read STATUS at the edges at which scan_busy and packet_open change
+  // With no update traffic the scan's edges repeat exactly, so the edge of the first beat is measured in one scan
+  // and read in the next. A request that takes pipe 0's first read slot moves that edge by one. The sink sets
+  // the fall of scan_busy, by accepting the beat before the last index, and the fall of packet_open.
+  task automatic status_scan_edges(input int latency);
+    int start_edge;
+    int scan_edge;
+    int read_edge;
+    int packets;
+    int first_beat [2];
+
+    // Rise of scan_busy
+    $display("commands: STATUS around the edges of a scan");
+    for (int offset = -2; offset <= 0; offset += 2) begin
+      packets = packets_closed;
+      start_edge = cfg_edge_after(cycle + 8);
+      scan_edge = start_edge + latency - 1;
+      fork
+        scan_at(start_edge, latency);
+        expect_bit_at(STATUS, scan_edge + 1 + offset, 0, offset == 0,
+                      $sformatf("%0d edges from edge B of a SCAN", offset));
+      join
+      wait_packets(packets + 1, 2000);
+    end
+
+    // Rise of packet_open
+    for (int shift = 0; shift < 2; shift++) begin
+      for (int pass = 0; pass < 2; pass++) begin
+        packets = packets_closed;
+        start_edge = cfg_edge_after(cycle + 8);
+        scan_edge = start_edge + latency - 1;
+        if (shift == 1) begin
+          schedule(0, scan_edge, 4, 3, 32'd0);
+        end
+        if (pass == 0) begin
+          scan_at(start_edge, latency);
+          wait_packets(packets + 1, 2000);
+          first_beat[shift] = first_beat_edge - scan_edge;
+          $display("commands: first beat presented %0d edges after the SCAN edge", first_beat[shift]);
+        end else begin
+          read_edge = cfg_edge_after(scan_edge + first_beat[shift]);
+          fork
+            scan_at(start_edge, latency);
+            expect_bit_at(STATUS, read_edge, 3, read_edge - 1 >= scan_edge + first_beat[shift],
+                          "around the first beat");
+          join
+          wait_packets(packets + 1, 2000);
+          if (first_beat_edge != scan_edge + first_beat[shift]) begin
+            fail("bench: the first beat moved between two scans with no traffic");
+          end
+        end
+        wait_directed();
+      end
+    end
+    if (first_beat[0] % 2 == first_beat[1] % 2) begin
+      fail("bench: the first beats of both scans fall at the same clk_core phase");
+    end
+
+    // Fall of scan_busy and of packet_open
+    for (int late = 0; late < 2; late++) begin
+      packets = packets_closed;
+      ready_mode = READY_HOLD;
+      ready_hold_beat = BEATS - 3;
+      command(SCAN, OKAY);
+      wait_beat(BEATS - 3, 2000);
+      wait_edges(20);
+      read_edge = cfg_edge_after(cycle + 8);
+      ready_pulse_edge = read_edge - 1 + late;
+      ready_pulse_second = -1;
+      ready_mode = READY_PULSE;
+      expect_bit_at(STATUS, read_edge, 0, late == 1, "around the edge of the last index");
+      if (last_index_edge != read_edge - 1 + late) begin
+        fail($sformatf("bench: last index presented at %0d, planned for %0d", last_index_edge, read_edge - 1 + late));
+      end
+      wait_edges(1);
+      ready_mode = READY_HOLD;
+      ready_hold_beat = BEATS - 1;
+      wait_beat(BEATS - 1, 100);
+      read_edge = cfg_edge_after(cycle + 8);
+      ready_pulse_edge = read_edge - 1 + late;
+      ready_mode = READY_PULSE;
+      expect_bit_at(STATUS, read_edge, 3, late == 1, "around the acceptance of snap_tlast");
+      wait_packets(packets + 1, 100);
+      if (tlast_edge != read_edge - 1 + late) begin
+        fail($sformatf("bench: snap_tlast accepted at %0d, planned for %0d", tlast_edge, read_edge - 1 + late));
+      end
+      ready_mode = READY_HIGH;
+    end
+  endtask
+
   // Commands, events and the clock crossing
   task automatic run_commands();
     logic [31:0] data;
@@ -1503,6 +1660,8 @@ module sra_stage_tb;
     int flips;
     int packets;
 
+    // A request sampled at an even edge s is read at s + 1, before its bit sets, and one sampled at an odd
+    // edge is read at s + 2, just after.
     $display("commands: out-of-range events at both clk_core phases");
     start_run();
     for (int p = 0; p < 4; p++) begin
@@ -1513,6 +1672,7 @@ module sra_stage_tb;
           edge_number++;
         end
         schedule(p, edge_number, INDICES + p, 1, 32'd1);
+        expect_bit_at(ERRORS, cfg_edge_after(edge_number + 1), p, phase == 1, "after an out-of-range request");
         wait_directed();
         expect_register(ERRORS, 32'd1 << p, 32'h3F);
         clear_errors();
@@ -1531,18 +1691,18 @@ module sra_stage_tb;
       start_edge = cfg_edge_after(cycle + 24);
       clear_edge = start_edge + latency - 1;
       schedule(pipe, clear_edge + offset, 200, 0, 32'd1);
-      write_transfer(ERRORS, 32'd1 << pipe, 4'hF, 0, 0, -1, start_edge);
+      fork
+        write_transfer(ERRORS, 32'd1 << pipe, 4'hF, 0, 0, -1, start_edge);
+        expect_bit_at(ERRORS, clear_edge + 1, pipe, offset == -1, "at edge B of the clear");
+      join
       if (last_response_edge - 1 != clear_edge) begin
         fail($sformatf("bench: clear performed at %0d, predicted %0d", last_response_edge - 1, clear_edge));
       end
       wait_directed();
       read_register(ERRORS, data);
       $display("commands: event %0d edges from the clear leaves bit %0d at %0d", offset, pipe, data[pipe]);
-      if (offset >= 0 && !data[pipe]) begin
-        fail("an event at or after the clear edge was lost");
-      end
-      if (offset <= -4 && data[pipe]) begin
-        fail("an event well before the clear edge survived it");
+      if (data[pipe] != (offset >= -1)) begin
+        fail("an event that sets its bit at or after the clear edge was lost, or one before it survived");
       end
       clear_errors();
     end
@@ -1572,6 +1732,41 @@ module sra_stage_tb;
     end
     expect_register(ERRORS, 32'h10, 32'h10);
     clear_errors();
+
+    // Drain edges
+    $display("commands: STATUS around the drain of a FLIP, ERRORS around a refused FLIP");
+    for (int offset = -1; offset <= 7; offset += 2) begin
+      int start_edge;
+      int flip_edge;
+      start_edge = cfg_edge_after(cycle + 8);
+      flip_edge = start_edge + latency - 1;
+      fork
+        write_transfer(CTRL, FLIP, 4'hF, 0, 0, -1, start_edge);
+        expect_bit_at(STATUS, flip_edge + offset, 1, offset >= 1 && offset <= 5,
+                      $sformatf("%0d edges from the FLIP edge", offset));
+      join
+      if (last_response != 2'b00 || last_response_edge - 1 != flip_edge) begin
+        fail("bench: FLIP refused or off its planned edge");
+      end
+      wait_edges(12);
+    end
+    for (int offset = -2; offset <= 0; offset += 2) begin
+      int start_edge;
+      start_edge = cfg_edge_after(cycle + 8);
+      fork
+        begin
+          write_transfer(CTRL, FLIP, 4'hF, 0, 0, -1, start_edge);
+          write_transfer(CTRL, FLIP, 4'hF, 0, 0, -1, start_edge + 6);
+        end
+        expect_bit_at(ERRORS, start_edge + 6 + latency + offset, 4, offset == 0,
+                      $sformatf("%0d edges from edge B of a refused FLIP", offset));
+      join
+      if (last_response != 2'b10) begin
+        fail("a FLIP six edges after a FLIP got OKAY");
+      end
+      wait_edges(12);
+      clear_errors();
+    end
 
     // Commands refused during a scan
     $display("commands: commands during a scan");
@@ -1642,6 +1837,9 @@ module sra_stage_tb;
       end
       clear_errors();
     end
+
+    // Scan edges
+    status_scan_edges(latency);
 
     // Idle commands
     $display("commands: commands with nothing running");
@@ -2451,10 +2649,7 @@ module sra_stage_tb;
 
   // Read SCAN_PROGRESS with its address accepted at a given clk_cfg edge
   task automatic progress_at(input int accept_edge, output logic [31:0] data);
-    read_transfer(SCAN_PROGRESS, -1, accept_edge, data);
-    if (last_accept_edge != accept_edge) begin
-      fail($sformatf("bench: SCAN_PROGRESS read accepted at %0d, planned for %0d", last_accept_edge, accept_edge));
-    end
+    read_at(SCAN_PROGRESS, accept_edge, data);
   endtask
 
   // Check SCAN_PROGRESS against one value
@@ -2907,6 +3102,9 @@ module sra_stage_tb;
     packets_closed = 0;
     last_packet_beats = 0;
     tlast_edge = 0;
+    first_beat_edge = 0;
+    last_index_edge = 0;
+    beat_waiting = 0;
     responses_seen = 0;
     latency_max = 0;
     last_response = '0;
