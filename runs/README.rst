@@ -312,3 +312,4 @@ findings.
    release_1_1
    power_1_1
    release_1_2
+   bench_exact

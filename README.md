@@ -8,9 +8,11 @@ The die is 174.96 by 136.08 um (aspect 1.286, 23,808.6 um2) around a core of 170
 
 ## Status
 
-**Release 1.2 is the current release, and it is signed off.** It reimplements release 1.1's function for lower power, with the same ports, pins, pin order and outline, so that top level only swaps the views (`doc/release_1_2.rst`). Each register file's `rclk` and `wclk` has its own clock gate, enabled by the registered enable that the register file samples, and the register files are clocked ahead of their registers so that their 50 ps input hold is met by arrival (`doc/plan.rst`, Register file clocks; review rows G1 to G14 in `doc/design_review.rst`). The main tree is release 1.2's source: release 1.1's RTL and reference model are folded into `rtl/` and `model/`, and the bench is release 1.1's, now locked. Releases 1.0 and 1.1 are rebuilt exactly from their release commit `153d4f1` and signed off by `make release-1.1` (not run since the restructuring), and their views stay in `views/` and `views/1.1/`.
+**Release 1.2 is the current release, and it is signed off.** It reimplements release 1.1's function for lower power, with the same ports, pins, pin order and outline, so that top level only swaps the views (`doc/release_1_2.rst`). Each register file's `rclk` and `wclk` has its own clock gate, enabled by the registered enable that the register file samples, and the register files are clocked ahead of their registers so that their 50 ps input hold is met by arrival (`doc/plan.rst`, Register file clocks; review rows G1 to G14 in `doc/design_review.rst`). The main tree is release 1.2's source: release 1.1's RTL and reference model are folded into `rtl/` and `model/`, and the bench is release 1.1's, with exact register checks added after the release (below). Releases 1.0 and 1.1 are rebuilt exactly from their release commit `153d4f1` and signed off by `make release-1.1` (not run since the restructuring), and their views stay in `views/` and `views/1.1/`.
 
 Its release run, run AA, is a whole `make signoff SIGNOFF_FLAGS=--release` from a fresh clone of commit `a04261d` with `build/` linked to an empty folder, an empty `HOME` and nothing pulled in, at 8 threads. It ended `SIGNOFF PASS sra_stage: 31 passed; not applicable: frozen, antenna, levels` with the release bars (lock, rebuilt, record and goals among the passed), and every own check passed. It repeated run Z exactly: final netlist and DEF byte-equal, every built view byte-equal to `views/1.2`, and every sign-off figure equal (`runs/release_1_2.rst`, Release run).
+
+**After the release.** Commit `65e0abb` makes the bench exact for `STATUS`, `EPOCH` and `ERRORS`: a read accepted at `clk_cfg` edge *E* must show them as they stand after `clk_core` edge *E* - 1 (`core_in_reset` follows the reset at *E*), every command and clear has one judged outcome at its edge, and new reads fall at the edges at which each bit changes (`tb/README.rst`, Timing that the model checks). Two faults that make register bits two cycles late passed the old bench and now fail it (`range_error_late` in `test=commands`, `status_late` in `test=abort` and `test=commands`). `make test` (lock, design, bench, coverage, mutants, faults) passed on it: 16 of 16 bench items, 8 of 8 faults, mutants 30 of 30 drawn and 19 of 20 in control logic. `gatesim`, which runs the bench on the netlists, has not run on the new bench and runs at the next whole sign-off. Commit `c275fb9` states seven outcomes at the ports more fully in the interface specification and renews the integration notes' figures from run Z's views. Neither commit changes the RTL, the constraints or the flow (comments aside), so release 1.2's layout and figures stand.
 
 The figures below are from run Z (`runs/release_1_2.rst`), a whole `make signoff` at 8 threads of commit `ffcc6db`, whose views are the committed `views/1.2` (commit `9d36b4b`).
 
@@ -81,7 +83,7 @@ Timing that involves the register files rests on their typical-only view with a 
 
 **RTL freeze.** The RTL is frozen at commit `124e341` (the registered tag reset, the last change that the sign-off runs called for). `flow/scripts/outline.tcl` (`make outline`) on the frozen netlist gives 5,590 um2 of cells with scan flops and 5,618 um2 of macros, so 50% starting utilization at 1.3:1 is the core above, now a die-area goal of the locked limits. A later RTL change needs a reason from a report, a review or a failing test.
 
-Closed: the specification, the Murphi models (`make model`), the reference model and latency match on RTL and final netlist, the testbench (twelve runs, every mutant caught), RTL freeze, sign-off of the design (setup, hold with 5 ps kept in `func` and `shift`, slew, clocks, IR drop, routing, DRC and LVS), the hand-off views with their `[[rebuilt]]` entries and the model and abstract checks, a flow that repeats exactly at 8 threads (runs R, S, T and V), release 1.0 (`doc/release.rst`), early output arcs in the timing models (release 1.0's views re-issued), and release 1.1 (`doc/release_1_1.rst`): its specification, review, patches, bench, ECO and sign-off configuration, signed off on run U and released by run V, the release run of both releases. Release 1.2 (`doc/release_1_2.rst`): its power breakdown and goal, specification and review of the gated register file clocks, RTL, the planned register file clock arrival, the touched-only ECO stage, views in `views/1.2`, and its release run, run AA, at `SIGNOFF PASS`.
+Closed: the specification, the Murphi models (`make model`), the reference model and latency match on RTL and final netlist, the testbench (twelve runs, exact register checks, mutant bars met), RTL freeze, sign-off of the design (setup, hold with 5 ps kept in `func` and `shift`, slew, clocks, IR drop, routing, DRC and LVS), the hand-off views with their `[[rebuilt]]` entries and the model and abstract checks, a flow that repeats exactly at 8 threads (runs R, S, T and V), release 1.0 (`doc/release.rst`), early output arcs in the timing models (release 1.0's views re-issued), and release 1.1 (`doc/release_1_1.rst`): its specification, review, patches, bench, ECO and sign-off configuration, signed off on run U and released by run V, the release run of both releases. Release 1.2 (`doc/release_1_2.rst`): its power breakdown and goal, specification and review of the gated register file clocks, RTL, the planned register file clock arrival, the touched-only ECO stage, views in `views/1.2`, and its release run, run AA, at `SIGNOFF PASS`.
 
 Open: nothing is on the pending list, and no target is unmet. Of release 1.2's job, the clock gating of the tag registers (3.85 mW at their clock pins, the next part of the breakdown) was not built. The weaknesses below are known and left as they are.
 
@@ -92,7 +94,11 @@ Known weaknesses:
 - The drawn mutants of the sign-off never landed on the changed lines of release 1.1, so six hand-made mutants stand in (`tests/cases/faults`). Extra draws with seeds 2 and 3 left two survivors in release 1.0's slave (`reset_n` held at one in `cfg_rvalid`, `write_fire` held at one in `cfg_bresp`) and the known `valid_b` case. The bench now holds responses while the master moves the bus, and checks the five handshake outputs from the cycle in which `rst_cfg_n` falls, which the interface specification (Resets) now states. Both survivors are caught in both releases with seed 3; the `valid_b` case remains.
 
 - The 768 copy-B valid tags (`valid_b`) cannot be observed at any port when they are set too often. The live select moves to copy B only with a write to copy B, which sets its tag at the same edge, so copy B is always written before it is first read. A mutant that only sets these tags more often (held at one, or without reset) is therefore equivalent, and the tags could be removed in a later revision. A mutant that withholds a set is observable, and the last case of the `flip_edge` run catches it (`tb/README.rst`).
-- The bench accepts either outcome in the few windows that the interface leaves open (`tb/README.rst`).
+- The bench checks snapshot beats for content, order, `snap_tlast` and the hold rule, not for their cycle, so the cycle of an aborted packet's closing beat is not checked. It holds `SCAN_PROGRESS` within bounds, since the interface fixes the count only at some edges (`tb/README.rst`).
+- The reference model of `make latency` (`model/sra_model.py`) still leaves `STATUS` and `ERRORS` bits open for a few cycles around their changes (12 of the workload's 46 reads partly judged), and its comments call that the specification's freedom, which the interface no longer leaves. The bench's checks of these registers are exact.
+- No run writes `OP_SELECT` just before `rst_cfg_n` falls, and the model does not cover that case (the bench stops with a `bench:` message if a run ever does).
+- Only `test=commands` reads `ERRORS` at the edge of an out-of-range change; the random run never reads at a change's edge.
+- One drawn mutant survives: the read gate latch of one register file stuck at one (`pipes[2].banks[0]`, mutant 108), which clocks that register file's read port in every cycle and shows at no port in the bench's runs; the bars are met.
 - The scan shift and reset checks run without delays, so hold on shift paths rests on static timing in `shift` mode.
 - In releases 1.0 and 1.1 the ECO stage routed every signal net again when it sized (the router takes up every net on a routed database; release 1.2's stage routes only the touched nets and the neighbours that the router moves), which moved setup and slew: in run R from +2.8 ps after sizing to -21.6 ps after the new route, mended by threshold swaps to +8.0 ps. It therefore sizes to a slew margin and swaps thresholds only after that route. Slew at a pin that a port drives is reported, not repaired.
 - The first detailed route leaves 40 slew misses on the pass-through west stage and its outputs in run R (the routed nets come out longer than the global route's estimate), and each sizing ECO costs a whole detailed route.
